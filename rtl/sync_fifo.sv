@@ -1,0 +1,54 @@
+// Flop-based FIFO with a synchronous reset and a free-slot count
+module sync_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 32
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic                       empty,
+  output logic                       full,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] store [DEPTH];
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] read_ptr;
+
+  wire do_push = push && !full;
+  wire do_pop = pop && !empty;
+
+  // Pointers and count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (do_push) begin
+        write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (do_pop) begin
+        read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      count <= count + (do_push ? 1'b1 : 1'b0) - (do_pop ? 1'b1 : 1'b0);
+    end
+  end
+
+  // Storage
+  always_ff @(posedge clk) begin
+    if (do_push) begin
+      store[write_ptr] <= push_data;
+    end
+  end
+
+  assign head = store[read_ptr];
+  assign empty = (count == '0);
+  assign full = (count == ($clog2(DEPTH+1))'(DEPTH));
+
+endmodule
