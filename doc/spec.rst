@@ -141,6 +141,11 @@ nonzero, tail  empty                           closes with P (+) p
 close-only     empty                           closes with P (possibly empty)
 ============== =============================== ===========================
 
+In the datapath an empty partial is carried as -0.0 with its valid flag clear. The adder
+then always adds, because x + (-0.0) = x exactly for every value that can reach it: products
+and sums are never subnormal, and every NaN is the one quiet NaN. The flags decide only
+whether a row's final sum is empty (+0.0).
+
 Lane 7 hands the carry accumulator the beat's open partial and, if a tail was in the beat,
 its closed segment S.
 
