@@ -159,16 +159,19 @@ ring_in_valid        in    1                ring packet valid (ring_clk)
 ring_in_data         in    51               ring packet
 ring_out_valid       out   1                ring packet valid towards the next node
 ring_out_data        out   51               ring packet
-scan_en              in    1                scan shift enable
-scan_mode            in    1                test mode
+scan_en              in    1                scan shift enable and clock gates' test enable
 scan_in              in    3                [1:0] core chains, [2] ring chain
 scan_out             out   3                chain outputs
 ==================== ===== ======== ======= ==================================================
 
 The cycle column gives the pipeline cycle (cluster specification, Data flow and pipeline) in
-which the port is read or driven when the path has no conflict. Every output is a flop. Every
-input is captured by a flop, except ``bank_*``, which drive the SRAM pins through the role mux
-and the read half and parity flops.
+which the port is read or driven when the path has no conflict. Every output comes from a flop;
+``chain_out_close_value`` passes one 2:1 mux after its flops, which picks this lane's own sum
+or the segment passed from upstream. Every input is captured by a flop, through at most a
+little decode logic (the grant and return ports write the entry state and element directly),
+except ``bank_*``, which drive the SRAM pins through the role mux and the read half and parity
+flops. The retire strobe is captured at the end of G8 and the head entry is read into the
+multiplier input register at the end of G9.
 
 Lane 0's ``chain_in_*`` are tied low by the top, and lane 7's ``chain_out_*`` go to the carry
 accumulator.
