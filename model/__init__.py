@@ -1,0 +1,1 @@
+"""Reference model, cycle model and case generators of the Manapouri-SpMV cluster."""
