@@ -62,8 +62,9 @@ packed in header order and, within a header, in ascending mask bit order, across
 row boundaries. The beat that holds a panel's last value carries ``nz_tlast``; its lanes past
 that value are ignored. A panel with no nonzero sends no value beat. At the end of a panel the
 compaction unit discards what is left of a partly used value beat, and counts a stream error
-(register ``STREAM_ERRORS``) when that beat did not carry ``nz_tlast``. Streams that disagree
-in any other way give undefined results.
+(register ``STREAM_ERRORS``) when the beat that held the panel's last value, full or not, did
+not carry ``nz_tlast``. Streams that disagree in any other way give undefined results, and so
+does a panel end while a row is still open.
 
 Panel load
 ----------
