@@ -99,8 +99,10 @@ ring access against traffic              counters read at any time; the value is
                                          one cycle between request and acknowledge
 ring access against a core reset         answered with an error; a write already
                                          acknowledged stays done
-ring access against a ring reset         dropped without response; a core write in flight
-                                         is performed or not, and nothing else changes
+ring access against a ring reset         dropped without response; a core write in flight,
+                                         including one presented in the cycle the reset
+                                         asserts, is performed or not, and nothing else
+                                         changes
 stream transfer against either reset     no port accepts or offers a transfer while its
                                          domain is in reset
 ======================================== ==================================================

@@ -1,3 +1,5 @@
+// verilator lint_off UNUSEDPARAM
+// Every unit imports the whole package and uses a few of its constants.
 package spmv_pkg;
 
   // Sizing
@@ -35,3 +37,4 @@ package spmv_pkg;
   parameter logic [31:0] FP32_QNAN = 32'h7FC0_0000;
 
 endpackage
+// verilator lint_on UNUSEDPARAM
