@@ -36,7 +36,11 @@ module sync_fifo #(
       if (do_pop) begin
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      count <= count + (do_push ? 1'b1 : 1'b0) - (do_pop ? 1'b1 : 1'b0);
+      if (do_push && !do_pop) begin
+        count <= count + 1'b1;
+      end else if (do_pop && !do_push) begin
+        count <= count - 1'b1;
+      end
     end
   end
 
