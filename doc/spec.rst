@@ -172,7 +172,9 @@ Data flow and pipeline
 
 Nonzero j of a beat goes to slot j, and slot k is lane k. Element x[c] lives in lane
 (c mod 8)'s SRAM, so most gathers cross the spine to another lane and back. The round trip
-from the compaction output to the multiplier input is nine cycles when no request is denied.
+from the compaction output to the multiplier input is nine cycles for a beat that goes
+straight into the queues, finds its panel loaded, has no request denied and has no older beat
+still waiting ahead of it, since beats retire in order, one a cycle.
 Each row names the register that is loaded at the end of the cycle.
 
 ====== ============= ================================================================
