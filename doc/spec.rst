@@ -311,7 +311,8 @@ Clocks, resets and test
 Each reset asserts asynchronously at its port through a two-flop synchronizer built from the
 kit's asynchronous-reset flops, which stay off the scan chains and are bypassed by
 ``scan_mode``. That asynchronously asserted signal only gates the readys and valids at the
-ports, so no port accepts or offers a transfer once its domain's reset is asserted. All other
+ports, together with the pipelined reset below, so no port accepts or offers a transfer from
+the moment its domain's reset asserts until the logic behind it has left reset. All other
 logic has synchronous resets, because the kit's scan flops have no reset pin. These are driven
 from a second two-flop synchronizer without asynchronous clear behind the first, so that every
 synchronous-reset flop sees reset assert on the same edge and a half-applied reset can never

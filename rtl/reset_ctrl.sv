@@ -20,6 +20,15 @@ module reset_ctrl (
 
   localparam int COPIES = 9;
 
+  // Port gates
+  // The asynchronous signal releases four cycles before the pipelines do, so the gates also
+  // wait for the top's pipelined reset. Otherwise a skid buffer still in reset would show ready
+  // and drop the first beats.
+  logic core_raw_n;
+  logic ring_raw_n;
+  assign core_port_enable = core_raw_n && !core_rst_top;
+  assign ring_port_enable = ring_raw_n && !ring_rst_top;
+
   // Core domain
   logic core_sync_n;
 
@@ -27,12 +36,12 @@ module reset_ctrl (
     .clk      (core_clk),
     .rst_in_n (core_rst_n),
     .bypass   (scan_mode),
-    .rst_out_n(core_port_enable)
+    .rst_out_n(core_raw_n)
   );
 
   sync_2ff u_core_sync (
     .clk(core_clk),
-    .d  (core_port_enable),
+    .d  (core_raw_n),
     .q  (core_sync_n)
   );
 
@@ -61,12 +70,12 @@ module reset_ctrl (
     .clk      (ring_clk),
     .rst_in_n (ring_rst_n),
     .bypass   (scan_mode),
-    .rst_out_n(ring_port_enable)
+    .rst_out_n(ring_raw_n)
   );
 
   sync_2ff u_ring_sync (
     .clk(ring_clk),
-    .d  (ring_port_enable),
+    .d  (ring_raw_n),
     .q  (ring_sync_n)
   );
 

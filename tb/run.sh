@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 period_ns=1.111
 mkdir -p "$out/logs"
 
