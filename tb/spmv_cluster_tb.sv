@@ -76,18 +76,44 @@ module spmv_cluster_tb;
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
 
+  // Random numbers
+  // Each stream keeps its own xorshift state, so that one stream's pattern never depends on
+  // how often another stream drew. The states live in one array that draw updates itself,
+  // because the simulator (version 5.046) lost an inout argument's state between calls in some
+  // builds when the argument was a module variable.
+  localparam int PHASE_STREAM = 0;
+  localparam int HEADER_STREAM = 1;
+  localparam int VALUE_STREAM = 2;
+  localparam int PANEL_STREAM = 3;
+  localparam int RESULT_STREAM = 4;
+  localparam int RING_STREAM = 5;
+  localparam int TEST_STREAM = 6;
+  logic [31:0] random_state [7] = '{default: 32'h1};
+
+  function automatic int draw(input int stream, input int range);
+    logic [31:0] state;
+    state = random_state[stream];
+    if (state == '0) begin
+      state = 32'h1;
+    end
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    random_state[stream] = state;
+    return (range <= 1) ? 0 : int'(state % 32'(range));
+  endfunction
+
   initial begin
     longint high_ps;
     int clock_seed = 1;
-    logic [31:0] phase_state;
 
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", clock_seed));
     core_period_ps = longint'(core_period * 1000.0);
     high_ps = core_period_ps / 2;
     core_first_edge_ps = core_period_ps - high_ps;
-    phase_state = 32'h2545_F491 ^ 32'(clock_seed);
-    ring_first_edge_ps = 1000 + longint'(draw(phase_state, 19000));
+    random_state[PHASE_STREAM] = 32'h2545_F491 ^ 32'(clock_seed);
+    ring_first_edge_ps = 1000 + longint'(draw(PHASE_STREAM, 19000));
 
     fork
       forever begin
@@ -199,25 +225,6 @@ module spmv_cluster_tb;
     .scan_out(scan_out)
   );
 
-  // Random numbers
-  // Each process keeps its own xorshift state, so that one stream's pattern never depends on
-  // how often another process drew.
-  function automatic int draw(inout logic [31:0] state, input int range);
-    if (state == '0) begin
-      state = 32'h1;
-    end
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return (range <= 1) ? 0 : int'(state % 32'(range));
-  endfunction
-
-  logic [31:0] header_random = 32'h1;
-  logic [31:0] value_random = 32'h1;
-  logic [31:0] panel_random = 32'h1;
-  logic [31:0] result_random = 32'h1;
-  logic [31:0] ring_random = 32'h1;
-  logic [31:0] test_random = 32'h1;
 
   // Case data
   logic [127:0] header_beats [MAX_HEADER_BEATS];
@@ -545,11 +552,11 @@ module spmv_cluster_tb;
     if (stall_left > 0) begin
       stall_left--;
       res_ready_drive <= 1'b0;
-    end else if (draw(result_random, 1000) < stall_permille) begin
-      stall_left = draw(result_random, longest_stall);
+    end else if (draw(RESULT_STREAM, 1000) < stall_permille) begin
+      stall_left = draw(RESULT_STREAM, longest_stall);
       res_ready_drive <= 1'b0;
     end else begin
-      res_ready_drive <= !results_held && draw(result_random, 100) < ready_percent;
+      res_ready_drive <= !results_held && draw(RESULT_STREAM, 100) < ready_percent;
     end
   end
 
@@ -599,7 +606,7 @@ module spmv_cluster_tb;
       ring_requests++;
     end
 
-    ring_ready_drive <= draw(ring_random, 100) < ring_ready_percent;
+    ring_ready_drive <= draw(RING_STREAM, 100) < ring_ready_percent;
   end
 
   // Clock edges
@@ -705,7 +712,7 @@ module spmv_cluster_tb;
   endtask
 
   task automatic first_reset();
-    #(1.0 + real'(draw(test_random, 1000)) / 1000.0);
+    #(1.0 + real'(draw(TEST_STREAM, 1000)) / 1000.0);
     move_off_edges();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -713,7 +720,7 @@ module spmv_cluster_tb;
     forget_core_state();
     #(200.0);
     release_ring_reset();
-    #(real'(draw(test_random, 30000)) / 1000.0);
+    #(real'(draw(TEST_STREAM, 30000)) / 1000.0);
     release_core_reset();
     watchdog_on = 1'b1;
   endtask
@@ -738,9 +745,9 @@ module spmv_cluster_tb;
 
     @(posedge core_clk);
     while (index < header_count && core_epoch == epoch) begin
-      if (draw(header_random, 100) < traffic.header_gap_percent) begin
+      if (draw(HEADER_STREAM, 100) < traffic.header_gap_percent) begin
         hdr_valid_drive = 1'b0;
-        idle_core(1 + draw(header_random, traffic.longest_gap), epoch);
+        idle_core(1 + draw(HEADER_STREAM, traffic.longest_gap), epoch);
       end
       if (core_epoch != epoch) begin
         break;
@@ -763,9 +770,9 @@ module spmv_cluster_tb;
 
     @(posedge core_clk);
     while (index < value_count && core_epoch == epoch) begin
-      if (draw(value_random, 100) < traffic.value_gap_percent) begin
+      if (draw(VALUE_STREAM, 100) < traffic.value_gap_percent) begin
         nz_valid_drive = 1'b0;
-        idle_core(1 + draw(value_random, traffic.longest_gap), epoch);
+        idle_core(1 + draw(VALUE_STREAM, traffic.longest_gap), epoch);
       end
       if (core_epoch != epoch) begin
         break;
@@ -789,13 +796,13 @@ module spmv_cluster_tb;
 
     @(posedge core_clk);
     while (index < last && core_epoch == epoch) begin
-      if (index % PANEL_BEATS == 0 && draw(panel_random, 100) < traffic.panel_hold_percent) begin
+      if (index % PANEL_BEATS == 0 && draw(PANEL_STREAM, 100) < traffic.panel_hold_percent) begin
         panel_valid_drive = 1'b0;
         idle_core(traffic.shortest_panel_hold
-                  + draw(panel_random, traffic.longest_panel_hold - traffic.shortest_panel_hold + 1), epoch);
-      end else if (draw(panel_random, 100) < traffic.panel_gap_percent) begin
+                  + draw(PANEL_STREAM, traffic.longest_panel_hold - traffic.shortest_panel_hold + 1), epoch);
+      end else if (draw(PANEL_STREAM, 100) < traffic.panel_gap_percent) begin
         panel_valid_drive = 1'b0;
-        idle_core(1 + draw(panel_random, traffic.longest_gap), epoch);
+        idle_core(1 + draw(PANEL_STREAM, traffic.longest_gap), epoch);
       end
       if (core_epoch != epoch) begin
         break;
@@ -1073,13 +1080,13 @@ module spmv_cluster_tb;
   endtask
 
   task automatic probe_random_register();
-    int choice = draw(ring_random, 6);
+    int choice = draw(RING_STREAM, 6);
     if (choice == 0) begin
       probe_register(ID_ADDRESS);
     end else if (choice < 3) begin
       probe_register(counter_address(ROWS));
     end else begin
-      probe_register(counter_address(draw(ring_random, COUNTERS)));
+      probe_register(counter_address(draw(RING_STREAM, COUNTERS)));
     end
   endtask
 
@@ -1188,7 +1195,7 @@ module spmv_cluster_tb;
     // Counter reset and write
     check_counters();
     for (int index = 0; index < COUNTERS; index++) begin
-      counter_value[index] = {8'(index), 8'(~index), 16'hC35A} ^ 32'(draw(test_random, 65536));
+      counter_value[index] = {8'(index), 8'(~index), 16'hC35A} ^ 32'(draw(TEST_STREAM, 65536));
       ring_write(counter_address(index), counter_value[index]);
     end
     check_counters();
@@ -1236,7 +1243,7 @@ module spmv_cluster_tb;
 
     // Counters start just below 2^32, so that they wrap during the traffic.
     for (int index = 0; index < COUNTERS; index++) begin
-      base[index] = 32'hFFFF_FFFF - 32'(draw(test_random, 64));
+      base[index] = 32'hFFFF_FFFF - 32'(draw(TEST_STREAM, 64));
       counter_value[index] = base[index];
       ring_write(counter_address(index), base[index]);
     end
@@ -1282,7 +1289,7 @@ module spmv_cluster_tb;
   // ring accesses during it. In the first cycle after it, a stream beat is waiting and a ring
   // access is presented.
   task automatic core_reset_in_traffic(input traffic_t traffic, input bit long_reset);
-    int point = header_transfers + 1 + draw(test_random, header_count * 3 / 4);
+    int point = header_transfers + 1 + draw(TEST_STREAM, header_count * 3 / 4);
     ring_answer_t answer;
     logic [31:0] value;
 
@@ -1290,7 +1297,7 @@ module spmv_cluster_tb;
       play_case(traffic);
       begin
         wait (header_transfers >= point);
-        #(real'(draw(test_random, 1000)) * core_period / 1000.0);
+        #(real'(draw(TEST_STREAM, 1000)) * core_period / 1000.0);
         if (!long_reset) begin
           pulse_core_reset(CORE_RESET_TIME);
         end else begin
@@ -1339,7 +1346,7 @@ module spmv_cluster_tb;
       fork
         ring_access(1'b1, counter_address(3 + DENIED), 32'h0100_0000 + 32'(offset), 1'b0, answer);
         reset_in_access(ring_requests,
-                        real'(offset) * core_period + real'(draw(test_random, 1000)) * core_period / 1000.0, 1'b1,
+                        real'(offset) * core_period + real'(draw(TEST_STREAM, 1000)) * core_period / 1000.0, 1'b1,
                         1'b0);
       join
       if (answer.dropped) begin
@@ -1378,12 +1385,12 @@ module spmv_cluster_tb;
       end
       begin
         for (int reset = 0; reset < 4 && !traffic_done; reset++) begin
-          repeat (1 + draw(ring_random, 4)) begin
+          repeat (1 + draw(RING_STREAM, 4)) begin
             probe_random_register();
           end
           fork
             probe_random_register();
-            reset_in_access(ring_requests, real'(draw(test_random, 1200)) * RING_PERIOD / 100.0, 1'b0, 1'b1);
+            reset_in_access(ring_requests, real'(draw(TEST_STREAM, 1200)) * RING_PERIOD / 100.0, 1'b0, 1'b1);
           join
           ring_access(1'b0, (reset % 2 == 0) ? ID_ADDRESS : counter_address(BEATS), '0, 1'b1, answer);
           if (answer.dropped || answer.error || ((reset % 2 == 0) && answer.data != IDENTITY)) begin
@@ -1431,7 +1438,7 @@ module spmv_cluster_tb;
         begin
           wait (ring_requests != requests);
           wait (ring_rsp_valid);
-          wait_ring(1 + draw(ring_random, 3));
+          wait_ring(1 + draw(RING_STREAM, 3));
           pulse_ring_reset(RING_RESET_TIME);
         end
       join
@@ -1447,7 +1454,7 @@ module spmv_cluster_tb;
       written = 32'h0DD0_0000 + 32'(index);
       fork
         ring_access(1'b1, counter_address(index), written, 1'b0, answer);
-        reset_in_access(ring_requests, real'(draw(test_random, 1600)) * RING_PERIOD / 100.0, 1'b0, 1'b1);
+        reset_in_access(ring_requests, real'(draw(TEST_STREAM, 1600)) * RING_PERIOD / 100.0, 1'b0, 1'b1);
       join
       ring_access(1'b0, counter_address(index), '0, 1'b1, answer);
       if (answer.error || answer.dropped) begin
@@ -1471,7 +1478,7 @@ module spmv_cluster_tb;
     wait_ring_status(1'b0);
     for (int round = 0; round < 2; round++) begin
       traffic_done = 1'b0;
-      point = header_transfers + 1 + draw(test_random, header_count * 3 / 4);
+      point = header_transfers + 1 + draw(TEST_STREAM, header_count * 3 / 4);
       fork
         begin
           play_case(traffic);
@@ -1479,7 +1486,7 @@ module spmv_cluster_tb;
         end
         begin
           wait (header_transfers >= point);
-          #(real'(draw(test_random, 1000)) * RING_PERIOD / 100.0);
+          #(real'(draw(TEST_STREAM, 1000)) * RING_PERIOD / 100.0);
           if (round == 0) begin
             pulse_both_resets(CORE_RESET_TIME, RING_RESET_TIME);
           end else begin
@@ -1505,12 +1512,12 @@ module spmv_cluster_tb;
     if (sweep_step < 1) begin
       sweep_step = 1;
     end
-    header_random = 32'h9E37_79B9 ^ 32'(seed);
-    value_random = 32'h85EB_CA6B ^ 32'(seed);
-    panel_random = 32'hC2B2_AE35 ^ 32'(seed);
-    result_random = 32'h27D4_EB2F ^ 32'(seed);
-    ring_random = 32'h1656_67B1 ^ 32'(seed);
-    test_random = 32'hD3A2_646C ^ 32'(seed);
+    random_state[HEADER_STREAM] = 32'h9E37_79B9 ^ 32'(seed);
+    random_state[VALUE_STREAM] = 32'h85EB_CA6B ^ 32'(seed);
+    random_state[PANEL_STREAM] = 32'hC2B2_AE35 ^ 32'(seed);
+    random_state[RESULT_STREAM] = 32'h27D4_EB2F ^ 32'(seed);
+    random_state[RING_STREAM] = 32'h1656_67B1 ^ 32'(seed);
+    random_state[TEST_STREAM] = 32'hD3A2_646C ^ 32'(seed);
 
     case (test_name)
       "workload", "gaps": case_name = "workload";

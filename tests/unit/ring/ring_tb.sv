@@ -777,7 +777,8 @@ module ring_tb;
       core_rst_n = step[0];
       ring_rst_n = step[1];
       #0.001;
-      if (core_port_enable != core_rst_n || ring_port_enable != ring_rst_n) begin
+      if (u_reset.core_raw_n != core_rst_n || u_reset.ring_raw_n != ring_rst_n
+          || (!core_rst_n && core_port_enable) || (!ring_rst_n && ring_port_enable)) begin
         fail("scan mode does not bypass the reset synchronizers");
       end
       #(3.0 * RING_HALF);
