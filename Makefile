@@ -1,0 +1,221 @@
+# Manapouri-SpMV: the lane partition and the cluster top, from RTL through placement
+#
+# Every stage depends on a stamp that hashes its inputs' content and settings
+# (flow/stamp.py), so a stage reruns when what it reads changes, not when a date moves.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+THREADS := 6
+BUILD := build
+KIT := $(BUILD)/kit
+RULES := $(BUILD)/rules
+LANE := $(BUILD)/spmv_lane
+TOP := $(BUILD)/spmv_cluster
+STAMP := python3 flow/stamp.py
+export FLOW_HOME THREADS KIT
+
+files_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL := $(call files_of,designs/spmv_lane.json)
+TOP_RTL := $(call files_of,designs/spmv_cluster.json)
+OPENROAD_COMMON := flow/common.tcl $(KIT)/stamp
+
+# Runs an OpenROAD stage script with its log, and shows the log's end if it fails.
+# Arguments: script, log, environment settings.
+openroad = env $(3) openroad -no_init -exit -log $(2) $(1) > /dev/null || { tail -n 30 $(2); exit 1; }
+
+.PHONY: all lane cluster lane-synth lane-place lane-views cluster-synth cluster-place \
+        lane-depth-count ci ci-lane ci-early check-floorplan rules clean FORCE
+
+all: lane cluster
+
+lane: lane-place lane-views
+cluster: cluster-place
+lane-synth: $(LANE)/1_synth.v
+lane-place: $(LANE)/3_3_place.odb
+lane-views: $(LANE)/views_placed/spmv_lane.lef
+cluster-synth: $(TOP)/1_synth.v
+cluster-place: $(TOP)/3_3_place.odb
+rules: $(RULES)/partition.tcl
+
+FORCE:
+
+# Kit views
+# The kit's Liberty is gzipped, and Yosys and OpenROAD read it unpacked at run time.
+KIT_LIB := $(PLATFORM)/lib/NLDM
+
+$(KIT)/stamp.sha: flow/stamp.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) PLATFORM=$(PLATFORM)
+
+$(KIT)/stamp: $(KIT)/stamp.sha
+	mkdir -p $(KIT)/lib
+	for vt in L R SL; do \
+	  for corner in SS TT FF; do \
+	    for group in AO OA SIMPLE; do \
+	      zcat $(KIT_LIB)/asap7sc7p5t_$${group}_$${vt}VT_$${corner}_nldm_211120.lib.gz > $(KIT)/lib/$${group}_$${vt}_$${corner}.lib; \
+	    done; \
+	    zcat $(KIT_LIB)/asap7sc7p5t_INVBUF_$${vt}VT_$${corner}_nldm_220122.lib.gz > $(KIT)/lib/INVBUF_$${vt}_$${corner}.lib; \
+	    cp $(KIT_LIB)/asap7sc7p5t_SEQ_$${vt}VT_$${corner}_nldm_220123.lib $(KIT)/lib/SEQ_$${vt}_$${corner}.lib; \
+	  done; \
+	done
+	cp $(KIT_LIB)/fakeram_256x64.lib $(KIT)/lib/
+	touch $@
+
+# Rule scripts, generated from the kit's technology and cell LEFs
+RULE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(RULES)/stamp.sha: flow/make_rules.py $(RULE_LEFS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(RULES)/partition.tcl $(RULES)/top.tcl &: $(RULES)/stamp.sha
+	python3 flow/make_rules.py --tech $(word 1,$(RULE_LEFS)) --cells $(wordlist 2,4,$(RULE_LEFS)) --out $(RULES)
+
+# Lane partition
+
+LANE_ENV := DESIGN=spmv_lane OUT=$(LANE) RULES=$(RULES)/partition.tcl SDC=constraints/spmv_lane.func.sdc TOP_LAYER=M6 PIN_H=M4 PIN_V=M5
+
+$(LANE)/stamps/synth.sha: flow/synth.tcl designs/spmv_lane.json $(LANE_RTL) $(KIT)/stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) PERIOD_PS=1111
+
+$(LANE)/1_synth.v: $(LANE)/stamps/synth.sha $(KIT)/stamp
+	mkdir -p $(LANE)/logs
+	env DESIGN=spmv_lane OUT=$(LANE) DESIGN_JSON=designs/spmv_lane.json PERIOD_PS=1111 \
+	  yosys -c flow/synth.tcl -l $(LANE)/logs/1_synth.log > /dev/null
+	cat $(LANE)/reports/synth_vt.txt
+
+$(LANE)/stamps/scan.sha: $(LANE)/1_synth.v flow/scan_swap.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/2_1_scan.odb: $(LANE)/stamps/scan.sha
+	$(call openroad,flow/scan_swap.tcl,$(LANE)/logs/2_1_scan.log,$(LANE_ENV) INPUT=$(LANE)/1_synth.v)
+
+$(LANE)/stamps/floorplan.sha: $(LANE)/2_1_scan.odb $(RULES)/partition.tcl flow/floorplan_lane.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(LANE_ENV)
+
+$(LANE)/2_2_floorplan.odb: $(LANE)/stamps/floorplan.sha
+	$(call openroad,flow/floorplan_lane.tcl,$(LANE)/logs/2_2_floorplan.log,$(LANE_ENV) INPUT=$(LANE)/2_1_scan.odb)
+
+$(LANE)/stamps/pdn.sha: $(LANE)/2_2_floorplan.odb $(RULES)/partition.tcl flow/pdn_lane.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/2_3_pdn.odb: $(LANE)/stamps/pdn.sha
+	$(call openroad,flow/pdn_lane.tcl,$(LANE)/logs/2_3_pdn.log,$(LANE_ENV) INPUT=$(LANE)/2_2_floorplan.odb)
+
+$(LANE)/stamps/gpl.sha: $(LANE)/2_3_pdn.odb $(RULES)/partition.tcl flow/global_place.tcl constraints/spmv_lane.func.sdc $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(LANE_ENV) DENSITY=0.60
+
+$(LANE)/3_1_gpl.odb: $(LANE)/stamps/gpl.sha
+	$(call openroad,flow/global_place.tcl,$(LANE)/logs/3_1_gpl.log,$(LANE_ENV) INPUT=$(LANE)/2_3_pdn.odb DENSITY=0.60)
+
+$(LANE)/stamps/stitch.sha: $(LANE)/3_1_gpl.odb flow/scan_stitch.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/3_2_scan.odb: $(LANE)/stamps/stitch.sha
+	$(call openroad,flow/scan_stitch.tcl,$(LANE)/logs/3_2_scan.log,$(LANE_ENV) INPUT=$(LANE)/3_1_gpl.odb)
+
+$(LANE)/stamps/place.sha: $(LANE)/3_2_scan.odb $(RULES)/partition.tcl flow/place.tcl constraints/spmv_lane.func.sdc $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/3_3_place.odb: $(LANE)/stamps/place.sha
+	$(call openroad,flow/place.tcl,$(LANE)/logs/3_3_place.log,$(LANE_ENV) INPUT=$(LANE)/3_2_scan.odb)
+	head -n 2 $(LANE)/reports/place_timing.txt
+
+# Partition views for the top, from the placed database; figures that rest on them are estimates
+LANE_VIEWS := $(LANE)/views_placed
+
+$(LANE)/stamps/views.sha: $(LANE)/3_3_place.odb flow/views.tcl constraints/spmv_lane.func.sdc $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE_VIEWS)/spmv_lane.lef: $(LANE)/stamps/views.sha
+	for corner in SS TT FF; do \
+	  $(call openroad,flow/views.tcl,$(LANE)/logs/views_$$corner.log,$(LANE_ENV) INPUT=$(LANE)/3_3_place.odb VIEWS=$(LANE_VIEWS) CORNER=$$corner); \
+	done
+
+# Cell counts of the lane's first synthesis at each gather queue depth. Only a copy of the
+# package under build/ is changed.
+lane-depth-count: $(KIT)/stamp
+	for depth in 8 16 24 32; do \
+	  mkdir -p $(LANE)/depth/$$depth; \
+	  sed -e "s/GATHER_QUEUE_DEPTH = [0-9]*;/GATHER_QUEUE_DEPTH = $$depth;/" rtl/spmv_pkg.sv > $(LANE)/depth/$$depth/spmv_pkg.sv; \
+	  env DESIGN=spmv_lane OUT=$(LANE)/depth/$$depth DESIGN_JSON=designs/spmv_lane.json PERIOD_PS=1111 \
+	    PACKAGE=$(LANE)/depth/$$depth/spmv_pkg.sv yosys -c flow/synth.tcl -l $(LANE)/depth/$$depth/synth.log > /dev/null; \
+	done
+	for depth in 8 16 24 32; do \
+	  echo "depth $$depth: $$(grep '^all' $(LANE)/depth/$$depth/reports/synth_vt.txt)"; \
+	done | tee $(LANE)/depth/cells.txt
+
+# Cluster top, with the lane as a black box in synthesis and as its views in layout
+
+TOP_ENV := DESIGN=spmv_cluster OUT=$(TOP) RULES=$(RULES)/top.tcl SDC=constraints/spmv_cluster.func.sdc TOP_LAYER=M7 PIN_H=M6 PIN_V=M7 LANE_VIEWS=$(LANE_VIEWS)
+
+$(TOP)/stamps/synth.sha: flow/synth.tcl designs/spmv_cluster.json $(TOP_RTL) $(KIT)/stamp FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) PERIOD_PS=1111 BLACKBOX=spmv_lane
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth.sha $(KIT)/stamp
+	mkdir -p $(TOP)/logs
+	env DESIGN=spmv_cluster OUT=$(TOP) DESIGN_JSON=designs/spmv_cluster.json PERIOD_PS=1111 BLACKBOX=spmv_lane \
+	  yosys -c flow/synth.tcl -l $(TOP)/logs/1_synth.log > /dev/null
+	cat $(TOP)/reports/synth_vt.txt
+
+$(TOP)/stamps/scan.sha: $(TOP)/1_synth.v $(LANE_VIEWS)/spmv_lane.lef flow/scan_swap.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/2_1_scan.odb: $(TOP)/stamps/scan.sha
+	$(call openroad,flow/scan_swap.tcl,$(TOP)/logs/2_1_scan.log,$(TOP_ENV) INPUT=$(TOP)/1_synth.v)
+
+$(TOP)/stamps/floorplan.sha: $(TOP)/2_1_scan.odb $(RULES)/top.tcl flow/floorplan_cluster.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_ENV)
+
+$(TOP)/2_2_floorplan.odb: $(TOP)/stamps/floorplan.sha
+	$(call openroad,flow/floorplan_cluster.tcl,$(TOP)/logs/2_2_floorplan.log,$(TOP_ENV) INPUT=$(TOP)/2_1_scan.odb)
+
+$(TOP)/stamps/pdn.sha: $(TOP)/2_2_floorplan.odb $(RULES)/top.tcl flow/pdn_cluster.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/2_3_pdn.odb: $(TOP)/stamps/pdn.sha
+	$(call openroad,flow/pdn_cluster.tcl,$(TOP)/logs/2_3_pdn.log,$(TOP_ENV) INPUT=$(TOP)/2_2_floorplan.odb)
+
+$(TOP)/stamps/gpl.sha: $(TOP)/2_3_pdn.odb $(RULES)/top.tcl flow/global_place.tcl constraints/spmv_cluster.func.sdc $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_ENV) DENSITY=0.60
+
+$(TOP)/3_1_gpl.odb: $(TOP)/stamps/gpl.sha
+	$(call openroad,flow/global_place.tcl,$(TOP)/logs/3_1_gpl.log,$(TOP_ENV) INPUT=$(TOP)/2_3_pdn.odb DENSITY=0.60)
+
+$(TOP)/stamps/stitch.sha: $(TOP)/3_1_gpl.odb flow/scan_stitch.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/3_2_scan.odb: $(TOP)/stamps/stitch.sha
+	$(call openroad,flow/scan_stitch.tcl,$(TOP)/logs/3_2_scan.log,$(TOP_ENV) INPUT=$(TOP)/3_1_gpl.odb)
+
+$(TOP)/stamps/place.sha: $(TOP)/3_2_scan.odb $(RULES)/top.tcl flow/place.tcl constraints/spmv_cluster.func.sdc $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
+	$(call openroad,flow/place.tcl,$(TOP)/logs/3_3_place.log,$(TOP_ENV) INPUT=$(TOP)/3_2_scan.odb)
+	head -n 2 $(TOP)/reports/place_timing.txt
+
+# CI
+# The partition through placement, held to its constraints, macros and supplies and to the
+# floorplan's targets, then the early sign-off run of each level.
+
+ci: ci-lane check-floorplan ci-early
+
+LANE_PLACED := $(LANE)/3_3_place.odb
+
+ci-lane: $(LANE_PLACED)
+	$(call openroad,flow/check_placed.tcl,$(LANE)/logs/check_func.log,$(LANE_ENV) INPUT=$(LANE_PLACED) MODE_SDC=constraints/spmv_lane.func.sdc)
+	$(call openroad,flow/check_placed.tcl,$(LANE)/logs/check_shift.log,$(LANE_ENV) INPUT=$(LANE_PLACED) MODE_SDC=constraints/spmv_lane.shift.sdc OTHER_MODES=constraints/spmv_lane.func.sdc)
+	grep -h check_placed $(LANE)/logs/check_func.log $(LANE)/logs/check_shift.log
+
+check-floorplan: $(LANE_PLACED) $(RULES)/partition.tcl
+	openroad -python -exit flow/check_floorplan.py --db $(LANE_PLACED) --rules $(RULES)/partition.tcl \
+	  --limits signoff/spmv_lane.limits.toml --top-layer M6 2>&1 | grep -E '^(PASS|FAIL|check_floorplan)'
+
+ci-early: $(LANE_PLACED) $(LANE_VIEWS)/spmv_lane.lef $(TOP)/1_synth.v
+	signoff run signoff/spmv_lane.toml --early $(LANE_PLACED)
+	signoff run signoff/spmv_cluster.toml --early $(TOP)/1_synth.v -D lane_views=$(LANE_VIEWS)
+
+clean:
+	rm -rf $(LANE) $(TOP) $(RULES) $(KIT)

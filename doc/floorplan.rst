@@ -1,0 +1,174 @@
+=====================================
+Manapouri-SpMV floorplan and power
+=====================================
+
+The cluster is one top level with eight copies of the lane partition. The partition is laid
+out once, with its pins on the edge that faces the spine, and the top places four copies in
+a north row and four mirrored copies in a south row, with its own logic in the spine
+between them. The scripts that build this are ``flow/floorplan_lane.tcl``,
+``flow/floorplan_cluster.tcl``, ``flow/pdn_lane.tcl`` and ``flow/pdn_cluster.tcl``. They
+find the SRAMs and partitions by their masters and size everything from the netlist, so the
+figures below follow the RTL.
+
+Partition
+=========
+
+Outline
+-------
+
+The specification's utilization is standard cells, taps included, over the core less the
+SRAM footprints. We size the outline from the scan netlist's cell area. Taps and repair
+buffers add about 4% by placement, so for 53% the core is
+
+    A = 1.04 x cells / 0.53 + 2 x (16.72 x 42) um2
+
+With the current RTL (2,528 um2 of cells after the scan swap) that gives about 6,360 um2,
+which at 9:7 is 89.4 x 71.3 um. Height steps by 2.16 um, a whole number of rows (0.27 um)
+and of M4 tracks (0.048 um), so the SRAM pins land on M4 tracks. Width steps by 0.432 um,
+whole sites and M5 tracks. Rows stop 0.54 um short of the top and bottom edges so that the
+outer rails and their vias stay inside the die.
+
+The two SRAMs (16.72 x 42 um) stand in the corners away from the pin edge, flush with the
+side edges, and their bottom edges sit on the M4 grid just under the core's top. Their pins
+are all on one side (M4), so SRAM 0 is mirrored (MY) and SRAM 1 is not (R0), and both pin
+edges face the bank logic in the 56 um between them. Rows stop 1.08 um from each SRAM,
+which leaves the strip beside the pin edge for the five or so hold buffers that each SRAM
+input needs.
+
+Pins
+----
+
+Every signal pin is on the bottom edge, on M5. The segmented chain enters in the west fifth
+(``chain_in_*``) and leaves in the east fifth (``chain_out_*``), so the chain runs across a
+row of lanes without doubling back. The other pins are placed by wire length after a first
+global placement. The supply pins are the M6 straps.
+
+Partition results
+-----------------
+
+Figures at placement (after ``repair_design`` and detailed placement, ideal clocks, slow
+corner, 5% derates, 33 ps setup uncertainty), with ``GATHER_QUEUE_DEPTH`` at 16.
+
+========================================= =====================
+item                                      value
+========================================= =====================
+outline                                   89.42 x 71.28 um
+synthesized cells                         18,299
+placed instances                          19,341
+utilization, specification's measure      54.1%
+utilization, signoff's measure            64.4%
+worst setup slack                         -45 ps
+scan chains                               1,403 and 1,404 flops (core), 60 (ring)
+========================================= =====================
+
+Top
+===
+
+Outline
+-------
+
+The partitions set the top's size. With a partition of W x H, channels of c between
+partitions and m to the die edge, and a spine of s, the top is
+
+    (2m + 4W + 3c) x (2m + 2H + s)
+
+We use c = 5.184 um, m = 4.32 um and s = 38.88 um, which keeps every channel well under the
+specification's 10 um. With the partition above this is 382.1 x 190.1 um, just over 2:1.
+Partition corners step by 1.728 um, a whole number of sites and of M3 to M7 tracks, so the
+pins of every copy, mirrored or not, stay on the top's tracks.
+
+Lane 2c is in the north row and lane 2c+1 in the south row of column c, counted from the
+west. North copies are R0 and south copies MX, so every pin edge faces the spine, and the
+segmented chain zig-zags across the spine from west to east, ending beside the carry
+accumulator.
+
+The spine is sized by the crossbar's wiring across its middle, not by its cells. A 38.88 um
+spine has about 1,000 horizontal tracks on M2 (seven per row), 810 on M4 and 600 on M6,
+about 2,400 in all, of which the crossbar's roughly 1,000 wires take 40%. The top's cells
+then fill 45% of the free area in the spine and channels at placement.
+
+Pins
+----
+
+============= ======================================================== ======
+edge          ports                                                    layer
+============= ======================================================== ======
+north         ``panel_tdata`` slice of lane i above column i/2          M7
+north         ``nz_*``, ``hdr_*``, ``panel_tvalid/tready/tlast`` over   M7
+              the middle two columns
+south         ``res_*`` over the south partition of column 3            M7
+west          clocks, resets, ``ring_*``, ``scan_*``, at the spine      M6
+============= ======================================================== ======
+
+North and south ports reach the spine on M7 over the partitions, which block M1 to M6.
+
+Top results
+-----------
+
+Figures at placement, as for the partition. The partitions are timed by views of the placed
+partition, and the SRAMs by a typical-only model, so the top's slack is an estimate.
+
+========================================= =====================
+item                                      value
+========================================= =====================
+outline                                   381.89 x 190.08 um
+synthesized cells, partitions aside       56,519
+placed instances                          65,442 (8 partitions, 6,963 taps, 5,426 repair buffers)
+cell area over free area                  8,738 of 19,583 um2 (45%)
+worst setup slack                         -50 ps (estimate)
+scan chains                               16 core chains of a lane chain and about 480 top flops,
+                                          one ring chain of 115 top flops and the eight lane ring chains
+========================================= =====================
+
+Reserved tracks and padding
+===========================
+
+``flow/make_rules.py`` writes the product's rules from the kit's technology and cell LEFs
+into ``build/rules/partition.tcl`` and ``build/rules/top.tcl``. Every fourth M6 track of a
+partition and every fourth M7 track of the top, counted from the block's first track, gets
+an obstruction one track wide across the die (279 in a partition, about 1,500 at the top).
+Every cell with five or more signal pins, the clock pin counted, gets one site of padding on
+each side (273 masters over the three threshold voltages). The clock trunk layers are M5-M6
+in a partition and M6-M7 at the top.
+
+Power
+=====
+
+Partition grid
+--------------
+
+=========== ===================================================================
+layer       straps
+=========== ===================================================================
+M1, M2      rails, 0.018 um, on every row boundary
+M5          VDD and VSS, 0.12 um, 0.072 um apart, every 5.4 um
+M6          VDD and VSS, 0.032 um, every 2.56 um; these are the supply pins
+SRAM        M4 bars inside the macro, joined to the M5 straps above
+=========== ===================================================================
+
+M6 keeps one track in four free, so only single-track straps fit between the reserved
+tracks. VDD is on the first free track after a reserved one and VSS on the third, so each
+strap has a free track on its other side as well. pdngen places no V5 under a 0.032 um
+strap, since it wants the M5 enclosure inside the crossing, so ``flow/pdn_lane.tcl`` draws
+these straps, a VIA56 at every M5 crossing and the pins itself.
+
+Top grid
+--------
+
+=========== ===================================================================
+layer       straps
+=========== ===================================================================
+M1, M2      rails in the spine and channels
+M5, M6      as in a partition, but 0.288 um on M6, in the spine and channels
+M7          VDD and VSS, 0.032 um, every 2.56 um over the whole die
+M8, M9      VDD and VSS, 1.6 um, every 19.2 um; M9 carries the supply pins
+=========== ===================================================================
+
+The M7 straps are single-track wires for the same reason as a partition's M6 straps. They
+are joined by VIA78 to the M8 mesh above, and by VIA67 to the spine's M6 straps and to
+every partition's M6 pins below, with cuts 0.16 um apart along the strap. M8 and M9 are
+joined with a cut pitch of 0.114 um. The platform gives M8 and M9 no resistance, so
+drop analysis needs a ``set_layer_rc`` for them (8.4e-3 and 8.9e-3).
+
+The requirements allow 3% static drop per rail, which we split as 1.5% inside a partition
+and 1.5% in the top, since the two drops add.

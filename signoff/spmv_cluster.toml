@@ -1,0 +1,88 @@
+# Manapouri-SpMV cluster top: implementation settings
+include = "signoff/spmv_cluster.limits.toml"
+design = "designs/spmv_cluster.json"
+
+# The partition's views come from its final layout. CI points them at the views of the
+# placed partition instead (-D lane_views=build/spmv_lane/views_placed), and a trial run can
+# point the layout checks at an earlier stage (-D final_odb=...).
+[vars]
+lane_views = "build/spmv_lane/views"
+final_odb = "build/spmv_cluster/6_final.odb"
+
+[files]
+synth = "build/spmv_cluster/1_synth.v"
+odb = "$final_odb"
+gds = "build/spmv_cluster/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spmv_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spmv_cluster.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "spmv_lane"
+lef = "$lane_views/spmv_lane.lef"
+gds = "build/spmv_lane/6_final.gds"
+lib = { slow = "$lane_views/spmv_lane_ss.lib", typical = "$lane_views/spmv_lane_tt.lib", fast = "$lane_views/spmv_lane_ff.lib" }
+
+# Scan is inserted on the placed database. Function holds the scan enable and the reset
+# bypass low.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after global placement"
+
+# Resets
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer of asynchronous-clear flops"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode hands the reset ports straight to the logic past the synchronizers, and the tester holds them while it shifts"
+
+# Crossings between ring_clk and core_clk in the ring master and the reset controller
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_bridge.request"]
+reason = "the ring master's request of the four-phase handshake, synchronized into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_bridge.acknowledge"]
+reason = "the core side's acknowledge of the four-phase handshake, synchronized into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst"]
+to = ["u_ring_master.u_core_rst_sync.meta*"]
+reason = "the core reset state is synchronized into ring_clk, so that the master answers a core access at once while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["creg_addr", "creg_wdata", "creg_write"]
+reason = "the held request's write, address and data stay stable from request to done, and the core side reads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.bridge_rdata", "u_ring_master.u_bridge.answer*"]
+reason = "the answer is held from the core strobe until the next request, and the ring side takes it only after the synchronized acknowledge has fallen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset.g_core_pipe[*].stage2"]
+to = ["u_lane*.core_rst"]
+reason = "each partition's core reset is on core_clk, and inside the partition it also enters the ring node through the partition's own two-flop synchronizer, which the partition's run checks"
