@@ -64,7 +64,8 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # Straps
 # lane_id is tied to the lane number at the top and never changes in operation. Its paths
 # through the delay-line tap into the adder, the clock gates' enables and the ring node's
-# address match are given two core periods.
+# address match are given two core periods. The top ties every copy's straps to constants, so
+# in operation these paths never launch a transition, and any number of periods is safe.
 set_multicycle_path 2 -setup -from [get_ports lane_id*]
 set_multicycle_path 1 -hold -from [get_ports lane_id*]
 

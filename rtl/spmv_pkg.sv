@@ -3,7 +3,7 @@
 package spmv_pkg;
 
   // Sizing
-  parameter int GATHER_QUEUE_DEPTH = 16;
+  parameter int GATHER_QUEUE_DEPTH = 20;
   parameter int ENTRY_BITS = $clog2(GATHER_QUEUE_DEPTH);
 
   // Cluster shape
