@@ -26,7 +26,7 @@ OPENROAD_COMMON := flow/common.tcl $(KIT)/stamp
 openroad = env $(3) openroad -no_init -exit -log $(2) $(1) > /dev/null || { tail -n 30 $(2); exit 1; }
 
 .PHONY: all lane cluster lane-synth lane-place lane-views cluster-synth cluster-place \
-        lane-depth-count ci ci-lane ci-early check-floorplan rules clean FORCE
+        lane-depth-count ci ci-flow ci-lane ci-early check-floorplan rules clean FORCE
 
 all: lane cluster
 
@@ -197,10 +197,14 @@ $(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
 	head -n 2 $(TOP)/reports/place_timing.txt
 
 # CI
-# The partition through placement, held to its constraints, macros and supplies and to the
+# tests/ci.sh runs the sign-off function checks, the model and unit testbenches, and ci-flow:
+# the partition through placement, held to its constraints, macros and supplies and to the
 # floorplan's targets, then the early sign-off run of each level.
 
-ci: ci-lane check-floorplan ci-early
+ci:
+	tests/ci.sh
+
+ci-flow: ci-lane check-floorplan ci-early
 
 LANE_PLACED := $(LANE)/3_3_place.odb
 

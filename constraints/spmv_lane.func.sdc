@@ -44,7 +44,7 @@ set ring [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_rst ring_in_valid ring_in_data[*] scan_in[2]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[2]}]
 set bank_inputs [get_ports {bank_valid bank_word[*] bank_half bank_parity}]
-set core_inputs [get_ports {lane_id[*] slot_* gnt_grant[*] ret_* retire_* load_* chain_in_* scan_in[0] scan_in[1]}]
+set core_inputs [get_ports {slot_* gnt_grant[*] ret_* retire_* load_* chain_in_* scan_in[0] scan_in[1]}]
 set core_outputs [get_ports {req_* rd_data[*] chain_out_* scan_out[0] scan_out[1]}]
 
 set_input_delay {*}$core -max $core_input_ps $core_inputs
@@ -62,12 +62,12 @@ set_output_delay {*}$ring -max $ring_port_ps $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Straps
-# lane_id is tied to the lane number at the top and never changes in operation. Its paths
-# through the delay-line tap into the adder, the clock gates' enables and the ring node's
-# address match are given two core periods. The top ties every copy's straps to constants, so
-# in operation these paths never launch a transition, and any number of periods is safe.
-set_multicycle_path 2 -setup -from [get_ports lane_id*]
-set_multicycle_path 1 -hold -from [get_ports lane_id*]
+# lane_id is tied to the lane number at the top and never changes in operation, so it is a
+# static input with no clock. Its paths through the delay-line tap into the adder, the clock
+# gates' enables and the ring node's address match keep a bound of two core periods, and hold
+# is not checked because the strap never moves.
+set_max_delay 2222 -ignore_clock_latency -from [get_ports lane_id*]
+set_false_path -hold -from [get_ports lane_id*]
 
 # Crossings
 # The ring node reaches the core registers by a request and acknowledge that pass two-flop

@@ -99,5 +99,4 @@ reason = "the answer is held from the core strobe until the next request, and th
 [[crossing]]
 scheme = "static"
 from = ["lane_id"]
-to = ["u_ring.start", "ring_out_valid"]
-reason = "straps tied to the lane number by the top; the ring node compares them with the packet's node address"
+reason = "straps tied to the lane number by the top, which never change in operation; they pick the delay-line tap, enable its clock gates and give the ring node its address"
