@@ -7,6 +7,7 @@ module compaction (
   input  logic         clk,
   input  logic         rst,
   input  logic         port_enable,
+  input  logic         scan_en,
 
   input  logic         nz_tvalid,
   output logic         nz_tready,
@@ -180,8 +181,9 @@ module compaction (
     .WIDTH (32),
     .DEPTH (spmv_pkg::ROW_FIFO_DEPTH)
   ) u_row_fifo (
-    .clk       (clk),
-    .rst       (rst),
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
     .push      (beat_take && (beat_tail != '0)),
     .push_data (beat_row),
     .pop       (rowid_pop),

@@ -10,7 +10,7 @@ module reset_ctrl (
   input  logic       core_rst_n,
   input  logic       ring_rst_n,
   input  logic       scan_mode,
-  output logic       core_port_enable,
+  output logic [2:0] core_port_enable,
   output logic       ring_port_enable,
   output logic       core_rst_top,
   output logic [7:0] core_rst_lane,
@@ -21,12 +21,8 @@ module reset_ctrl (
   localparam int COPIES = 9;
 
   // Port gates
-  // The asynchronous signal releases four cycles before the pipelines do, so the gates also
-  // wait for the top's pipelined reset. Otherwise a skid buffer still in reset would show ready
-  // and drop the first beats.
   logic core_raw_n;
   logic ring_raw_n;
-  assign core_port_enable = core_raw_n && !core_rst_top;
   assign ring_port_enable = ring_raw_n && !ring_rst_top;
 
   // Core domain
@@ -44,6 +40,30 @@ module reset_ctrl (
     .d  (core_raw_n),
     .q  (core_sync_n)
   );
+
+  // Core port gates, one for each edge's port group (matrix streams, panel load, results)
+  // Each group has its own synchronizer and release flop, placed beside its ports, because one
+  // gate in the spine missed the matrix streams' 389 ps by 60 ps. The release flop also waits
+  // for the top's pipelined reset, which lets go four cycles after the synchronizer does, so a
+  // skid buffer still in reset never shows ready.
+  for (genvar group = 0; group < 3; group++) begin : g_core_gate
+    logic raw_n;
+    logic open;
+
+    reset_sync u_sync (
+      .clk      (core_clk),
+      .rst_in_n (core_rst_n),
+      .bypass   (scan_mode),
+      .rst_out_n(raw_n)
+    );
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      open <= !core_rst_top;
+    end
+
+    assign core_port_enable[group] = raw_n && open;
+  end
 
   // The keep attribute stops synthesis from merging the nine copies, which share one input.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_core_pipe

@@ -9,7 +9,9 @@ module reset_sync (
   logic meta_n;
   logic sync_n;
 
-  // These flops use the kit's asynchronous clear and stay off the scan chains.
+  // These flops use the kit's asynchronous clear and stay off the scan chains. The keep
+  // attribute stops synthesis from merging copies that serve different port groups.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       meta_n <= 1'b0;

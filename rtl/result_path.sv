@@ -5,6 +5,7 @@ module result_path
   input  logic        clk,
   input  logic        rst,
   input  logic        port_enable,
+  input  logic        scan_en,
 
   input  logic        result_valid,
   input  logic [31:0] result_value,
@@ -31,8 +32,9 @@ module result_path
     .WIDTH (32),
     .DEPTH (RESULT_FIFO_DEPTH)
   ) u_fifo (
-    .clk       (clk),
-    .rst       (rst),
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
     .push      (result_valid),
     .push_data (result_value),
     .pop       (load),

@@ -45,7 +45,7 @@ module spmv_cluster
   assign scan_out = '0;
 
   // Resets
-  logic             core_port_enable;
+  logic [2:0]       core_port_enable;
   logic             ring_port_enable;
   logic             core_rst;
   logic             ring_rst;
@@ -83,7 +83,8 @@ module spmv_cluster
   compaction u_compaction (
     .clk          (core_clk),
     .rst          (core_rst),
-    .port_enable  (core_port_enable),
+    .port_enable  (core_port_enable[0]),
+    .scan_en      (scan_en),
     .nz_tvalid    (nz_tvalid),
     .nz_tready    (nz_tready),
     .nz_tdata     (nz_tdata),
@@ -187,7 +188,7 @@ module spmv_cluster
   panel_loader u_loader (
     .clk           (core_clk),
     .rst           (core_rst),
-    .port_enable   (core_port_enable),
+    .port_enable   (core_port_enable[1]),
     .panel_tvalid  (panel_tvalid),
     .panel_tready  (panel_tready),
     .panel_tdata   (panel_tdata),
@@ -232,7 +233,8 @@ module spmv_cluster
   result_path u_result (
     .clk          (core_clk),
     .rst          (core_rst),
-    .port_enable  (core_port_enable),
+    .port_enable  (core_port_enable[2]),
+    .scan_en      (scan_en),
     .result_valid (result_valid),
     .result_value (result_value),
     .rowid_valid  (rowid_valid),

@@ -1,10 +1,13 @@
-// Flop-based FIFO with a synchronous reset and a free-slot count
+// Flop-based FIFO with a synchronous reset and a free-slot count. Each entry's flops sit behind
+// their own clock gate, which opens only for a push into that entry, so the storage needs no
+// hold muxes (the kit has no enable flops).
 module sync_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 32
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       test_enable,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -45,10 +48,22 @@ module sync_fifo #(
   end
 
   // Storage
-  always_ff @(posedge clk) begin
-    if (do_push) begin
-      store[write_ptr] <= push_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (do_push && write_ptr == PTR_BITS'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
     end
+
+    assign store[entry] = value;
   end
 
   assign head = store[read_ptr];

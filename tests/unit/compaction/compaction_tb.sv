@@ -36,6 +36,7 @@ module compaction_tb;
     .clk          (clk),
     .rst          (rst),
     .port_enable  (port_enable),
+    .scan_en      (1'b0),
     .nz_tvalid    (nz_tvalid),
     .nz_tready    (nz_tready),
     .nz_tdata     (nz_tdata),

@@ -10,6 +10,7 @@ mkdir -p "$out"
 
 rtl=(
   rtl/spmv_pkg.sv
+  rtl/clock_gate.sv
   rtl/sync_fifo.sv
   rtl/skid_buffer.sv
   rtl/compaction_header.sv
@@ -31,7 +32,7 @@ for name in "${cases[@]}"; do
 done
 
 # Lint the unit's own files with every warning on
-verilator --lint-only -Wall --top-module compaction "${rtl[@]}" > "$out/lint.log" 2>&1 || true
+verilator --lint-only -Wall --top-module compaction "${rtl[@]}" tests/models/ICGx1_ASAP7_75t_R.v > "$out/lint.log" 2>&1 || true
 if grep -E '%(Warning|Error)' "$out/lint.log" | grep -Eq 'rtl/(compaction|skid_buffer)'; then
   grep -E '%(Warning|Error)' "$out/lint.log" | grep -E 'rtl/(compaction|skid_buffer)'
   echo "FAIL lint"
@@ -39,7 +40,7 @@ if grep -E '%(Warning|Error)' "$out/lint.log" | grep -Eq 'rtl/(compaction|skid_b
 fi
 
 verilator --binary --timing -j 2 -Wno-fatal --top-module compaction_tb \
-  -Mdir "$out/obj" -o compaction_tb "${rtl[@]}" tests/unit/compaction/compaction_tb.sv \
+  -Mdir "$out/obj" -o compaction_tb "${rtl[@]}" tests/models/ICGx1_ASAP7_75t_R.v tests/unit/compaction/compaction_tb.sv \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "FAIL build"; exit 1; }
 
 failed=0

@@ -39,7 +39,7 @@ module ring_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   logic scan_mode = 1'b0;
-  logic core_port_enable;
+  logic [2:0] core_port_enable;
   logic ring_port_enable;
   logic core_rst_top;
   logic [7:0] core_rst_lane;
@@ -255,8 +255,8 @@ module ring_tb;
 
   always @(negedge core_rst_n) begin
     #0.001;
-    if (core_port_enable) begin
-      fail("core port enable did not drop with the core reset");
+    if (core_port_enable != 3'b000) begin
+      fail("a core port enable did not drop with the core reset");
     end
   end
 
@@ -778,7 +778,9 @@ module ring_tb;
       ring_rst_n = step[1];
       #0.001;
       if (u_reset.core_raw_n != core_rst_n || u_reset.ring_raw_n != ring_rst_n
-          || (!core_rst_n && core_port_enable) || (!ring_rst_n && ring_port_enable)) begin
+          || u_reset.g_core_gate[0].raw_n != core_rst_n || u_reset.g_core_gate[1].raw_n != core_rst_n
+          || u_reset.g_core_gate[2].raw_n != core_rst_n
+          || (!core_rst_n && core_port_enable != 3'b000) || (!ring_rst_n && ring_port_enable)) begin
         fail("scan mode does not bypass the reset synchronizers");
       end
       #(3.0 * RING_HALF);

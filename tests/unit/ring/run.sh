@@ -23,14 +23,15 @@ for top in reset_ctrl ring_node ring_master; do
 done
 
 # Reset pipelines. Each domain has two asynchronous-clear flops, two synchronizer flops and nine
-# two-flop pipelines, so 4 and 40 flops show that synthesis kept every copy.
+# two-flop pipelines, and the core's three port gates add two asynchronous-clear flops and one
+# release flop each, so 10 and 43 flops show that synthesis kept every copy.
 seq_lib=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib | head -n 1)
 yosys -q -l "$out/reset_ctrl.synth.log" -p "
   read_slang ${files[*]} --top reset_ctrl
   synth -flatten -top reset_ctrl
   dfflibmap -liberty $seq_lib -dont_use DFFHQx4*
-  select -assert-count 4 t:DFFASRHQNx1_ASAP7_75t_R
-  select -assert-count 40 t:DFFHQN*
+  select -assert-count 10 t:DFFASRHQNx1_ASAP7_75t_R
+  select -assert-count 43 t:DFFHQN*
 "
 
 # No latches in the ring
