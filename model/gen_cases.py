@@ -39,6 +39,7 @@ class Case:
         self.x_panels = []
         self.next_row = self.rng.getrandbits(31)
         self.half_empty = 0.0
+        self.unmarked_panels = set()
 
     # Matrix building
 
@@ -64,8 +65,12 @@ class Case:
         assert taken == len(values)
         return row
 
-    def end_panel(self, x):
+    def end_panel(self, x, unmarked=False):
+        """Close the panel. An unmarked panel sends its last value beat without nz_tlast."""
         assert len(x) == PANEL_COLUMNS
+        if unmarked:
+            assert self.panel_values[-1]
+            self.unmarked_panels.add(len(self.x_panels))
         self.headers.append(Header(eop=True))
         self.x_panels.append(x)
         self.panel_values.append([])
@@ -79,6 +84,12 @@ class Case:
             return 0, False
         used = [slot for slot in last.slots if slot is not None]
         return len(used), any(slot.tail for slot in used)
+
+    def start_beat(self):
+        """Fill the open beat with one row, so that the next row starts in slot 0."""
+        used, tail = self.open_beat()
+        if used:
+            self.random_row(LANES - used + (LANES if tail else 0))
 
     def headers_in_panel(self):
         count = 0
@@ -142,13 +153,14 @@ class Case:
 
     def value_beats(self):
         beats = []
-        for values in self.panel_values:
+        for panel, values in enumerate(self.panel_values):
             chunks = [values[index:index + LANES] for index in range(0, len(values), LANES)]
             for index, chunk in enumerate(chunks):
                 # Lanes past the panel's last value carry junk, which must be ignored.
                 padded = chunk + [self.rng.getrandbits(32) for _ in range(LANES - len(chunk))]
                 data = sum(word << (32 * lane) for lane, word in enumerate(padded))
-                beats.append((data, int(index == len(chunks) - 1)))
+                last = index == len(chunks) - 1 and panel not in self.unmarked_panels
+                beats.append((data, int(last)))
         return beats
 
     def panel_beats(self):
@@ -164,12 +176,12 @@ class Case:
         value_beats = self.value_beats()
         panel_beats = self.panel_beats()
         outcome = spmv_model.run(header_beats, value_beats, panel_beats)
-        assert outcome.stream_errors == 0
+        assert outcome.stream_errors == len(self.unmarked_panels)
 
         directory = os.path.join(root, self.name)
         os.makedirs(directory, exist_ok=True)
         counts = [len(header_beats), len(value_beats), len(panel_beats),
-                  len(outcome.results), len(outcome.tokens)]
+                  len(outcome.results), len(outcome.tokens), outcome.stream_errors]
         write_lines(directory, "meta.hex", [f"{count:08x}" for count in counts])
         write_lines(directory, "hdr.hex", [f"{beat:032x}" for beat in header_beats])
         write_lines(directory, "nz.hex", [f"{data | last << 256:065x}" for data, last in value_beats])
@@ -248,6 +260,104 @@ SPECIAL_VALUES = [
 ]
 
 
+ONE = 0x3F800000
+
+
+def near(case, bits, place):
+    """bits moved by a random number of units in the last place, below 2^place."""
+    if place == 0:
+        return bits
+    steps = case.rng.randint(1 << (place - 1), (1 << place) - 1)
+    return bits + steps if case.rng.getrandbits(1) else bits - steps
+
+
+def addend_for(partial, target):
+    """The value v for which partial (+) v comes nearest target."""
+    if partial is None:
+        return target
+    guess = fp32.from_float(fp32.to_float(target) - fp32.to_float(partial))
+    best = None
+    for candidate in range(guess - 4, guess + 5):
+        if fp32.decode(candidate)[0] != fp32.NORMAL or candidate >> 32:
+            continue
+        miss = abs(fp32.to_float(fp32.add(partial, candidate)) - fp32.to_float(target))
+        if best is None or miss < best[0]:
+            best = (miss, candidate)
+    return best[1]
+
+
+def cancelling_close(case, x, unit_blocks, plain_blocks, place, depth):
+    """A row of full beats and one closing product, tuned so that one add of the carry
+    accumulator (the carry update, or the low, high or final close add) cancels to within
+    2^depth units in the last place of its operands. A depth of 0 must cancel exactly, and
+    the row is drawn again until it does."""
+    case.start_beat()
+    beats = {"update": 4, "final": case.rng.choice((3, 4))}.get(place, 3)
+    tuned_beat = {"low": 1, "update": 3}.get(place)
+    while True:
+        blocks = case.rng.sample(sorted(plain_blocks), beats + 1)
+        unit_block = case.rng.choice(unit_blocks)
+        headers = []
+        partials = []
+        for beat in range(beats):
+            count = 7 if beat == tuned_beat else 8
+            columns = sorted(case.rng.sample(plain_blocks[blocks[beat]], count))
+            values = case.values(count)
+            partial = None
+            for column, value in zip(columns, values):
+                partial = spmv_model.add_partial(partial, fp32.mul(value, x[column]))
+            headers.append((blocks[beat], sum(1 << (column % 16) for column in columns), values))
+            if beat == tuned_beat:
+                # Unit x, so the product is the value itself.
+                value = addend_for(partial, near(case, partials[0] ^ fp32.NEG_ZERO, depth))
+                partial = fp32.add(partial, value)
+                headers.append((unit_block, 1 << case.rng.randrange(16), [value]))
+                exact = fp32.add(partials[0], partial) == fp32.POS_ZERO
+            partials.append(partial)
+
+        carries = [None] * 3
+        for index, partial in enumerate(partials):
+            carries[index % 3] = spmv_model.add_partial(carries[index % 3], partial)
+        if place == "high":
+            value = near(case, carries[2] ^ fp32.NEG_ZERO, depth)
+            headers.append((unit_block, 1 << case.rng.randrange(16), [value]))
+            exact = True
+        elif place == "final":
+            low = spmv_model.add_partial(carries[0], carries[1])
+            value = addend_for(carries[2], near(case, low ^ fp32.NEG_ZERO, depth))
+            headers.append((unit_block, 1 << case.rng.randrange(16), [value]))
+            exact = fp32.add(low, fp32.add(carries[2], value)) == fp32.POS_ZERO
+        else:
+            column = case.rng.choice(plain_blocks[blocks[beats]])
+            headers.append((blocks[beats], 1 << (column % 16), case.values(1)))
+        if depth or exact:
+            break
+
+    row = case.new_row_id()
+    for index, (block, mask, values) in enumerate(headers):
+        case.add_header(row, block, mask, index == len(headers) - 1, values)
+    return row
+
+
+def probe_row(case, fillers, plain_blocks, block, bits, values):
+    """A row that starts in slot 0 with zero-valued nonzeros, so that the probe products after
+    them meet one lane's multiplier and adder alone, and whose sum is the result."""
+    case.start_beat()
+    row = case.new_row_id()
+    if fillers:
+        filler_block = case.rng.choice(sorted(plain_blocks))
+        columns = case.rng.sample(plain_blocks[filler_block], fillers)
+        case.add_header(row, filler_block, sum(1 << (column % 16) for column in columns), False,
+                        [case.rng.choice((POS_ZERO, NEG_ZERO)) for _ in columns])
+    case.add_header(row, block, sum(1 << bit for bit in bits), True, values)
+
+
+def tie_factor(case):
+    """1 + k x 2^-12 for odd k, scaled and signed, so that two of them multiply to a tie."""
+    return (case.rng.getrandbits(1) << 31 | case.rng.randint(120, 134) << 23
+            | (2 * case.rng.randrange(1024) + 1) << 11)
+
+
 def specials():
     case = Case("specials", 5)
     for _ in range(2):
@@ -260,9 +370,56 @@ def specials():
         cancel_blocks = list(range(32))
         case.rng.shuffle(cancel_blocks)
 
-        kinds = list(range(12)) * 6
+        # Blocks of unit x, and blocks with at least eight moderate x, for the close rows
+        unit_blocks = [cancel_blocks.pop() for _ in range(4)]
+
+        # Probe blocks: x that gives ties to even, and pairs of tiny x one to fifteen units apart
+        tie_block = cancel_blocks.pop()
+        tiny_block = cancel_blocks.pop()
+        for bit in range(16):
+            x[16 * tie_block + bit] = tie_factor(case)
+        for pair in range(8):
+            tiny = case.rng.randint(1, 12) << 23 | case.rng.getrandbits(22)
+            x[16 * tiny_block + 2 * pair] = tiny
+            x[16 * tiny_block + 2 * pair + 1] = tiny + case.rng.randint(1, 15)
+        for block in unit_blocks:
+            x[16 * block:16 * block + 16] = [ONE] * 16
+        plain_blocks = {}
+        for block in range(32, PANEL_COLUMNS // 16):
+            columns = [column for column in range(16 * block, 16 * block + 16)
+                       if x[column] not in SPECIAL_VALUES]
+            if len(columns) >= 8:
+                plain_blocks[block] = columns
+        # Depths 0 to 5 leave at most 32 units, a cancellation of 18 places or more.
+        closes = [("final", depth) for depth in (0, 0, 1, 2, 3, 4, 6, 9, 12, 16, 20, 23)]
+        closes += [(place, depth) for place in ("low", "high", "update")
+                   for depth in (0, 2, 5, 11, 23)]
+        case.rng.shuffle(closes)
+
+        # Probe rows: a tie product in every slot, and in every lane's adder a sum that
+        # flushes to a zero of each sign
+        probes = [("tie", slot, 0) for slot in range(LANES)]
+        probes += [("flush", slot, sign) for slot in range(LANES - 1) for sign in (0, 1)]
+
+        kinds = list(range(12)) * 6 + [12] * len(closes) + [13] * len(probes)
         case.rng.shuffle(kinds)
+        case.rng.shuffle(probes)
         for kind in kinds:
+            if kind == 13:
+                probe, slot, sign = probes.pop()
+                if probe == "tie":
+                    probe_row(case, slot, plain_blocks, tie_block, [case.rng.randrange(16)],
+                              [tie_factor(case)])
+                else:
+                    # The larger product takes the sign that the flushed zero must keep.
+                    pair = case.rng.randrange(8)
+                    values = [ONE ^ (1 - sign) << 31, ONE ^ sign << 31]
+                    probe_row(case, slot, plain_blocks, tiny_block, [2 * pair, 2 * pair + 1],
+                              values)
+                continue
+            if kind == 12:
+                cancelling_close(case, x, unit_blocks, plain_blocks, *closes.pop())
+                continue
             if kind < 5:
                 # Random values with specials mixed in
                 count = case.rng.randint(1, 24)
@@ -320,10 +477,7 @@ def empty_rows():
         case.rng.shuffle(positions)
         for position in positions:
             # Bring the open beat to slot 0, then put a close-only tail at the position.
-            used, tail = case.open_beat()
-            if used:
-                fill = LANES - used + (LANES if tail else 0)
-                case.random_row(fill)
+            case.start_beat()
             row = case.new_row_id()
             if position:
                 block = case.rng.randrange(256)
@@ -355,6 +509,114 @@ def empty_rows():
     return case
 
 
+def ending_panel(case, ending):
+    """A panel whose last slot beat ends as named, built from random rows and one last row.
+
+    straddle: the last beat takes values from two value beats.
+    part_used: the last beat takes values from one value beat, which is part used.
+    full: the last value beat is full and the last beat is not.
+    close_only: the last beat holds only a close-only slot.
+    bare_end: the last beat is full, so the panel end leaves as a bare token."""
+    while True:
+        for _ in range(case.rng.randint(1, 5)):
+            case.random_row(case.rng.choice((1, 2, 3, 5, 7, 9, 12)))
+        used, tail = case.open_beat()
+        # The last row's first items complete the open beat, and the rest form the last beat.
+        fill = LANES - used if used else 0
+        before = (len(case.panel_values[-1]) + fill) % LANES
+        if ending == "close_only":
+            row = case.new_row_id()
+            count = fill or LANES
+            case.add_header(row, case.rng.randrange(256), case.mask(count), False,
+                            case.values(count))
+            case.add_header(row, case.rng.randrange(256), 0, True, [])
+            return
+        if ending == "bare_end":
+            # A tail in the open beat would close it early, so the row takes one more beat.
+            case.random_row(fill + (LANES if tail or not used else 0))
+            return
+        if ending == "straddle" and before > 1:
+            last = case.rng.randint(LANES - before + 1, LANES - 1)
+        elif ending == "part_used" and LANES - before > 1:
+            last = case.rng.randint(1, LANES - before - 1)
+        elif ending == "full" and before:
+            last = LANES - before
+        else:
+            continue
+        case.random_row(fill + last)
+        return
+
+
+def stream_ends():
+    case = Case("stream_ends", 7)
+    endings = ["straddle", "part_used", "full", "close_only", "bare_end"]
+    panels = [(ending, unmarked) for ending in endings for unmarked in (False, True)]
+    case.rng.shuffle(panels)
+    case.end_panel(case.x())
+    for ending, unmarked in panels:
+        ending_panel(case, ending)
+        case.end_panel(case.x(), unmarked)
+    # A panel of empty rows sends no value beat, so it has no nz_tlast to miss.
+    for _ in range(3):
+        case.add_header(case.new_row_id(), case.rng.randrange(256), 0, True, [])
+    case.end_panel(case.x())
+    return case
+
+
+def latin_square(case):
+    """A random 8 x 8 Latin square, from the cyclic or the XOR table."""
+    rows = case.rng.sample(range(LANES), LANES)
+    columns = case.rng.sample(range(LANES), LANES)
+    symbols = case.rng.sample(range(LANES), LANES)
+    xor = case.rng.getrandbits(1)
+    return [[symbols[row ^ column if xor else (row + column) % LANES] for column in columns]
+            for row in rows]
+
+
+def grants():
+    """Panels of at most eight beats, with bubbles and close-only slots so that the lanes see
+    different entries. Slot k of beat b asks bank square[b][k] of a Latin square, so requests
+    that meet on a bank always come from different beats and a lane never asks one bank
+    twice in a panel. The oldest-beat-first rule alone then decides every grant."""
+    case = Case("grants", 8)
+    for _ in range(16):
+        first = len(case.headers)
+        while True:
+            # One header per nonzero, so that any slot can take any bank afterwards.
+            size = len(case.headers)
+            row = case.new_row_id()
+            count = case.rng.randint(2, 12)
+            close_only = case.rng.random() < 0.25
+            for index in range(count):
+                case.add_header(row, 0, 1, index == count - 1 and not close_only, [0])
+            if close_only:
+                case.add_header(row, 0, 0, True, [])
+            items = spmv_model.panel_items(case.headers[first:], ZeroValues())
+            beats = [token for token in spmv_model.pack_beats(items, 0) if token.is_beat]
+            if len(beats) > LANES:
+                del case.headers[size:]
+                del case.panel_values[-1][len(case.panel_values[-1]) - count:]
+                break
+
+        items = spmv_model.panel_items(case.headers[first:], ZeroValues())
+        beats = [token for token in spmv_model.pack_beats(items, 0) if token.is_beat]
+        square = latin_square(case)
+        nonzero_headers = [header for header in case.headers[first:] if header.mask]
+        banks = [square[beat][slot] for beat, token in enumerate(beats)
+                 for slot, item in enumerate(token.slots) if item is not None and item.nonzero]
+        blocks = {}
+        for header, bank in zip(nonzero_headers, banks):
+            # A row never names one block twice.
+            taken = blocks.setdefault(header.row, set())
+            header.block = case.rng.choice([block for block in range(PANEL_COLUMNS // 16)
+                                            if block not in taken])
+            taken.add(header.block)
+            header.mask = 1 << (bank + LANES * case.rng.getrandbits(1))
+        case.panel_values[-1] = case.values(len(case.panel_values[-1]))
+        case.end_panel(case.x())
+    return case
+
+
 CASES = {
     "workload": workload,
     "mixed": mixed,
@@ -362,6 +624,8 @@ CASES = {
     "long_short": long_short,
     "specials": specials,
     "empty_rows": empty_rows,
+    "stream_ends": stream_ends,
+    "grants": grants,
 }
 
 

@@ -369,8 +369,11 @@ def datapath_results(outcome, x_panels):
     return results
 
 
-@pytest.mark.parametrize("name", ["workload", "mixed", "panels", "long_short", "specials",
-                                  "empty_rows"])
+CASE_NAMES = ["workload", "mixed", "panels", "long_short", "specials", "empty_rows",
+              "stream_ends", "grants"]
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
 def test_negative_zero_identity_agrees(name):
     header_beats, value_beats, panel_beats = spmv_model.read_case(os.path.join(CASES, name))
     outcome = spmv_model.run(header_beats, value_beats, panel_beats)
@@ -378,10 +381,90 @@ def test_negative_zero_identity_agrees(name):
     assert datapath_results(outcome, x_panels) == [value for _, value in outcome.results]
 
 
+# Cancellation in the carry accumulator
+
+def accumulator_adds(outcome, x_panels):
+    """Every add of the carry accumulator as (add, a, b, sum), in the model's order."""
+    adds = []
+    carries = [None] * 3
+    count = 0
+    for token in outcome.beats:
+        partial, closed, segment = spmv_model.chain(token, x_panels[token.panel])
+        if closed:
+            low = spmv_model.add_partial(carries[0], carries[1])
+            high = spmv_model.add_partial(carries[2], segment)
+            adds += [("low", carries[0], carries[1], low), ("high", carries[2], segment, high),
+                     ("final", low, high, spmv_model.add_partial(low, high))]
+            carries = [None] * 3
+            count = 0
+        if partial is not None:
+            total = spmv_model.add_partial(carries[count % 3], partial)
+            adds.append(("update", carries[count % 3], partial, total))
+            carries[count % 3] = total
+            count += 1
+    return adds
+
+
+def cancellation(a, b, total):
+    """Binades lost in a + b of opposite normal operands, None for an exact zero, or -1."""
+    if a is None or b is None or (a ^ b) >> 31 == 0:
+        return -1
+    if fp32.decode(a)[0] != fp32.NORMAL or fp32.decode(b)[0] != fp32.NORMAL:
+        return -1
+    if fp32.decode(total)[0] == fp32.ZERO:
+        return None
+    return max(a >> 23 & 0xFF, b >> 23 & 0xFF) - (total >> 23 & 0xFF)
+
+
+def test_specials_cancel_deeply_in_the_accumulator():
+    header_beats, value_beats, panel_beats = spmv_model.read_case(os.path.join(CASES,
+                                                                               "specials"))
+    outcome = spmv_model.run(header_beats, value_beats, panel_beats)
+    adds = accumulator_adds(outcome, spmv_model.split_panel_loads(panel_beats))
+    results = [value for _, value in outcome.results]
+    assert adds[-1][3] == results[-1]
+
+    # Each add needs sums that cancel exactly and sums whose leading one moves 18 places.
+    for name in ("update", "low", "high", "final"):
+        lost = [cancellation(a, b, total) for add, a, b, total in adds if add == name]
+        assert None in lost, name
+        assert sum(1 for places in lost if places is not None and places >= 18) >= 2, name
+    final = [cancellation(a, b, total) for add, a, b, total in adds if add == "final"]
+    assert len({places for places in final if places is not None and places > 0}) >= 10
+
+
+def test_specials_probe_every_lane():
+    header_beats, value_beats, panel_beats = spmv_model.read_case(os.path.join(CASES,
+                                                                               "specials"))
+    outcome = spmv_model.run(header_beats, value_beats, panel_beats)
+    x_panels = spmv_model.split_panel_loads(panel_beats)
+    zeros = (fp32.POS_ZERO, fp32.NEG_ZERO)
+    ties = set()
+    flushes = set()
+    for token in outcome.beats:
+        slots = token.slots
+        tails = [lane for lane, item in enumerate(slots) if item is not None and item.tail]
+        if not tails or slots[0] is None or slots[0].row != slots[tails[0]].row:
+            continue
+        last = tails[0]
+        if any(slots[lane].value not in zeros for lane in range(last - 1)):
+            continue
+        _, _, segment = spmv_model.chain(token, x_panels[token.panel])
+        # A product whose low 23 bits are exactly half an ulp is a tie
+        _, _, first, _ = fp32.decode(slots[last].value)
+        _, _, second, _ = fp32.decode(x_panels[token.panel][slots[last].column])
+        if last == 0 or slots[last - 1].value in zeros:
+            if (first * second).bit_length() == 47 and first * second % (1 << 23) == 1 << 22:
+                ties.add(last)
+        elif segment in zeros:
+            flushes.add((last, segment))
+    assert ties == set(range(spmv_model.LANES))
+    assert flushes == {(lane, zero) for lane in range(1, spmv_model.LANES) for zero in zeros}
+
+
 # Case files
 
-@pytest.mark.parametrize("name", ["workload", "mixed", "panels", "long_short", "specials",
-                                  "empty_rows"])
+@pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_round_trip(name):
     folder = os.path.join(CASES, name)
     header_beats, value_beats, panel_beats = spmv_model.read_case(folder)
@@ -393,8 +476,7 @@ def test_case_round_trip(name):
     assert [row << 32 | value for row, value in outcome.results] == results
     assert [token.encode() for token in outcome.tokens] == tokens
     assert meta == [len(header_beats), len(value_beats), len(panel_beats), len(results),
-                    len(tokens)]
-    assert outcome.stream_errors == 0
+                    len(tokens), outcome.stream_errors]
     for token in outcome.beats:
         assert sum(1 for item in token.slots if item is not None and item.tail) <= 1
 
@@ -428,6 +510,72 @@ def test_case_contents():
     panels = spmv_model.run(*spmv_model.read_case(os.path.join(CASES, "panels")))
     assert panels.panels == 10
     assert not panels.tokens[0].is_beat and panels.tokens[0].is_end
+
+
+# Panel ends and the stream error count
+
+def panel_ending(tokens):
+    """How a panel's last slot beat meets its value beats, by the names in gen_cases."""
+    items = [item for token in tokens if token.is_beat for item in token.slots
+             if item is not None and item.nonzero]
+    last = tokens[-1]
+    if not items:
+        return "no_values"
+    if not last.is_beat:
+        return "bare_end"
+    value_beats = {item.value_beat for item in last.slots if item is not None and item.nonzero}
+    if not value_beats:
+        return "close_only"
+    if len(value_beats) == 2:
+        return "straddle"
+    return "full" if len(items) % spmv_model.LANES == 0 else "part_used"
+
+
+def test_stream_ends_case():
+    folder = os.path.join(CASES, "stream_ends")
+    header_beats, value_beats, panel_beats = spmv_model.read_case(folder)
+    outcome = spmv_model.run(header_beats, value_beats, panel_beats)
+
+    seen = set()
+    next_value_beat = 0
+    for panel in range(outcome.panels):
+        tokens = [token for token in outcome.tokens if token.panel == panel]
+        used = sorted({item.value_beat for token in tokens if token.is_beat
+                       for item in token.slots if item is not None and item.nonzero})
+        if not used:
+            continue
+        # Only the panel's last value beat may carry nz_tlast, and some do not.
+        assert used == list(range(next_value_beat, used[-1] + 1))
+        assert not any(value_beats[beat][1] for beat in used[:-1])
+        seen.add((panel_ending(tokens), value_beats[used[-1]][1] == 1))
+        next_value_beat = used[-1] + 1
+
+    assert next_value_beat == len(value_beats)
+    endings = ("straddle", "part_used", "full", "close_only", "bare_end")
+    assert seen == {(ending, marked) for ending in endings for marked in (False, True)}
+    assert outcome.stream_errors == len(endings)
+    assert panel_ending([outcome.tokens[0]]) == "no_values"
+
+
+# Grant order
+
+def test_grants_case_leaves_no_tie():
+    outcome = spmv_model.run(*spmv_model.read_case(os.path.join(CASES, "grants")))
+    holes = 0
+    for panel in range(outcome.panels):
+        beats = [token for token in outcome.beats if token.panel == panel]
+        assert 0 < len(beats) <= spmv_model.LANES
+        for token in beats:
+            banks = [item.column % spmv_model.LANES for item in token.slots
+                     if item is not None and item.nonzero]
+            assert len(banks) == len(set(banks))
+            holes += spmv_model.LANES - len(banks)
+        for lane in range(spmv_model.LANES):
+            banks = [token.slots[lane].column % spmv_model.LANES for token in beats
+                     if token.slots[lane] is not None and token.slots[lane].nonzero]
+            assert len(banks) == len(set(banks))
+    # Bubbles and close-only slots make the lanes' entries differ.
+    assert holes >= 40
 
 
 # Cycle model

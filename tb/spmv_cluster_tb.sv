@@ -8,6 +8,8 @@ module spmv_cluster_tb;
   localparam int MAX_VALUE_BEATS = 65536;
   localparam int MAX_PANEL_BEATS = 16384;
   localparam int MAX_RESULTS = 65536;
+  localparam int MAX_SLOT_BEATS = 8192;
+  localparam int META_LINES = 6;
 
   // Cluster facts
   localparam int LANES = 8;
@@ -34,6 +36,7 @@ module spmv_cluster_tb;
   localparam int IDLE_LIMIT = 40000;
   localparam int RING_LIMIT = 600;
   localparam int DRAIN_CYCLES = 400;
+  localparam int LOAD_RELEASE_WAIT = 200;
   localparam real TIME_LIMIT = 5.0e6;
 
   typedef struct {
@@ -44,6 +47,10 @@ module spmv_cluster_tb;
     int panel_hold_percent;
     int shortest_panel_hold;
     int longest_panel_hold;
+    int header_hold_percent;
+    int shortest_header_hold;
+    int longest_header_hold;
+    bit held_loads;
     int ready_percent;
     int stall_permille;
     int longest_stall;
@@ -231,7 +238,7 @@ module spmv_cluster_tb;
   logic [259:0] value_beats [MAX_VALUE_BEATS];
   logic [259:0] panel_beats [MAX_PANEL_BEATS];
   logic [63:0] expected_results [MAX_RESULTS];
-  logic [31:0] case_meta [5];
+  logic [31:0] case_meta [META_LINES];
   int header_count = 0;
   int value_count = 0;
   int panel_count = 0;
@@ -240,8 +247,11 @@ module spmv_cluster_tb;
   int case_beats = 0;
   int case_tokens = 0;
   int case_nonzeros = 0;
+  int case_stream_errors = 0;
   int lane_gathers [LANES];
   int unmarkable_beat = -1;
+  int slot_bank [MAX_SLOT_BEATS][LANES];
+  int beat_panel [MAX_SLOT_BEATS];
 
   // Bench state
   bit failed = 1'b0;
@@ -256,6 +266,9 @@ module spmv_cluster_tb;
   int header_transfers = 0;
   int value_transfers = 0;
   int panel_transfers = 0;
+  int panel_ends_seen = 0;
+  int epoch_panel_ends = 0;
+  int epoch_panel_beats = 0;
   int results_received = 0;
   int results_base = 0;
   longint first_value_cycle = 0;
@@ -290,7 +303,7 @@ module spmv_cluster_tb;
   task automatic load_case(input string name);
     string folder = {case_folder, "/", name, "/"};
 
-    for (int index = 0; index < 5; index++) begin
+    for (int index = 0; index < META_LINES; index++) begin
       case_meta[index] = '1;
     end
     for (int index = 0; index < MAX_HEADER_BEATS; index++) begin
@@ -307,15 +320,16 @@ module spmv_cluster_tb;
     end
 
     $readmemh({folder, "meta.hex"}, case_meta);
-    for (int index = 0; index < 5; index++) begin
+    for (int index = 0; index < META_LINES; index++) begin
       if (case_meta[index] == '1) begin
-        fail({folder, "meta.hex is missing or has fewer than five lines"});
+        fail({folder, "meta.hex is missing or has fewer than six lines"});
       end
     end
     header_count = int'(case_meta[0]);
     value_count = int'(case_meta[1]);
     panel_count = int'(case_meta[2]);
     result_count = int'(case_meta[3]);
+    case_stream_errors = int'(case_meta[5]);
     if (header_count < 1 || header_count >= MAX_HEADER_BEATS || value_count >= MAX_VALUE_BEATS
         || panel_count < PANEL_BEATS || panel_count >= MAX_PANEL_BEATS || result_count >= MAX_RESULTS) begin
       fail($sformatf("case %s is larger than the bench holds or has no panel", name));
@@ -356,6 +370,8 @@ module spmv_cluster_tb;
     int rows = 0;
     int panel_nonzeros = 0;
     int value_index = 0;
+    int unmarked_panels = 0;
+    int last_beat;
     bit last_was_end = 1'b0;
 
     case_panels = 0;
@@ -365,6 +381,11 @@ module spmv_cluster_tb;
     unmarkable_beat = -1;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_gathers[lane] = 0;
+    end
+    for (int beat = 0; beat < MAX_SLOT_BEATS; beat++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot_bank[beat][lane] = -1;
+      end
     end
 
     for (int beat = 0; beat < header_count; beat++) begin
@@ -389,15 +410,21 @@ module spmv_cluster_tb;
           end
           slot = 0;
           beat_has_tail = 1'b0;
+
+          // Only the panel's last value beat may carry nz_tlast, and a case may leave it off.
           for (int used = 0; used < (panel_nonzeros + 7) / 8; used++) begin
-            if (value_index + used >= value_count
-                || value_beats[value_index + used][256] != (used == (panel_nonzeros + 7) / 8 - 1)) begin
+            bit last = used == (panel_nonzeros + 7) / 8 - 1;
+            if (value_index + used >= value_count || (value_beats[value_index + used][256] && !last)) begin
               fail($sformatf("case %s: value beats and nz_tlast disagree with the headers of panel %0d", name,
                              case_panels));
             end
+            if (last && !value_beats[value_index + used][256]) begin
+              unmarked_panels++;
+            end
           end
-          if (panel_nonzeros % 8 != 0 && unmarkable_beat < 0) begin
-            unmarkable_beat = value_index + panel_nonzeros / 8;
+          last_beat = value_index + panel_nonzeros / 8;
+          if (panel_nonzeros % 8 != 0 && unmarkable_beat < 0 && value_beats[last_beat][256]) begin
+            unmarkable_beat = last_beat;
           end
           value_index += (panel_nonzeros + 7) / 8;
           panel_nonzeros = 0;
@@ -414,11 +441,11 @@ module spmv_cluster_tb;
         for (int bit_index = 0; bit_index < 16; bit_index++) begin
           if (mask[bit_index]) begin
             seen++;
-            place_item(slot, beat_has_tail, 1'b1, header[56] && seen == count);
+            place_item(slot, beat_has_tail, 1'b1, header[56] && seen == count, bit_index % LANES);
           end
         end
         if (header[56] && count == 0) begin
-          place_item(slot, beat_has_tail, 1'b0, 1'b1);
+          place_item(slot, beat_has_tail, 1'b0, 1'b1, -1);
         end
         panel_nonzeros += count;
         case_nonzeros += count;
@@ -442,6 +469,10 @@ module spmv_cluster_tb;
     if (value_index != value_count) begin
       fail($sformatf("case %s: the headers use %0d value beats, meta.hex gives %0d", name, value_index, value_count));
     end
+    if (unmarked_panels != case_stream_errors) begin
+      fail($sformatf("case %s: %0d panels lack nz_tlast, meta.hex gives %0d stream errors", name, unmarked_panels,
+                     case_stream_errors));
+    end
     if (panel_count != case_panels * PANEL_BEATS) begin
       fail($sformatf("case %s: %0d panels but %0d panel load beats", name, case_panels, panel_count));
     end
@@ -457,14 +488,20 @@ module spmv_cluster_tb;
     end
   endtask
 
-  task automatic place_item(inout int slot, inout bit beat_has_tail, input bit nonzero, input bit tail);
+  task automatic place_item(inout int slot, inout bit beat_has_tail, input bit nonzero, input bit tail,
+                            input int bank);
     if (tail && beat_has_tail) begin
       case_beats++;
       slot = 0;
       beat_has_tail = 1'b0;
     end
+    if (case_beats >= MAX_SLOT_BEATS) begin
+      fail("case has more slot beats than the bench holds");
+    end
+    beat_panel[case_beats] = case_panels;
     if (nonzero) begin
       lane_gathers[slot]++;
+      slot_bank[case_beats][slot] = bank;
     end
     beat_has_tail = beat_has_tail || tail;
     slot++;
@@ -472,6 +509,100 @@ module spmv_cluster_tb;
       case_beats++;
       slot = 0;
       beat_has_tail = 1'b0;
+    end
+  endtask
+
+  // Grant order
+  // We replay the specification's gather rules on the case, one panel at a time, with every
+  // entry of the panel waiting from the same cycle. That is how the grants case runs, since
+  // the load of each of its panels ends after all the panel's beats are queued. The rules fix
+  // the outcome only while requests that meet on a bank come from different beats and a
+  // lane's two oldest waiting entries name different banks, so any other case fails here.
+  int expected_denials [LANES];
+  int entry_ready [MAX_SLOT_BEATS][LANES];
+
+  task automatic predict_denials();
+    int first_beat = 0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected_denials[lane] = 0;
+    end
+    while (first_beat < case_beats) begin
+      int end_beat = first_beat;
+      int waiting = 0;
+      int cycle = 0;
+
+      while (end_beat < case_beats && beat_panel[end_beat] == beat_panel[first_beat]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          entry_ready[end_beat][lane] = 0;
+          waiting += (slot_bank[end_beat][lane] >= 0) ? 1 : 0;
+        end
+        end_beat++;
+      end
+
+      while (waiting > 0) begin
+        int pick_beat [LANES][2];
+        int pick_bank [LANES][2];
+
+        // Each lane presents its two oldest waiting entries
+        for (int lane = 0; lane < LANES; lane++) begin
+          int picks = 0;
+          pick_beat[lane] = '{-1, -1};
+          pick_bank[lane] = '{-1, -1};
+          for (int beat = first_beat; beat < end_beat && picks < 2; beat++) begin
+            if (slot_bank[beat][lane] >= 0 && entry_ready[beat][lane] >= 0 && entry_ready[beat][lane] <= cycle) begin
+              pick_beat[lane][picks] = beat;
+              pick_bank[lane][picks] = slot_bank[beat][lane];
+              picks++;
+            end
+          end
+          if (picks == 2 && pick_bank[lane][0] == pick_bank[lane][1]) begin
+            fail($sformatf("case %s gives lane %0d two oldest entries for one bank", case_name, lane));
+          end
+        end
+
+        // Each bank grants the oldest beat and denies the rest
+        for (int bank = 0; bank < LANES; bank++) begin
+          int oldest = -1;
+          int winner = -1;
+
+          for (int lane = 0; lane < LANES; lane++) begin
+            for (int port = 0; port < 2; port++) begin
+              if (pick_bank[lane][port] != bank) begin
+                continue;
+              end
+              if (pick_beat[lane][port] == oldest) begin
+                fail($sformatf("case %s leaves a tie in one beat on bank %0d", case_name, bank));
+              end
+              if (oldest < 0 || pick_beat[lane][port] < oldest) begin
+                oldest = pick_beat[lane][port];
+                winner = lane;
+              end
+            end
+          end
+
+          for (int lane = 0; lane < LANES; lane++) begin
+            for (int port = 0; port < 2; port++) begin
+              if (pick_bank[lane][port] != bank) begin
+                continue;
+              end
+              if (lane == winner && pick_beat[lane][port] == oldest) begin
+                entry_ready[oldest][lane] = -1;
+                waiting--;
+              end else begin
+                entry_ready[pick_beat[lane][port]][lane] = cycle + 3;
+                expected_denials[lane]++;
+              end
+            end
+          end
+        end
+
+        cycle++;
+        if (cycle > 100000) begin
+          fail("the grant order prediction does not finish");
+        end
+      end
+      first_beat = end_beat;
     end
   endtask
 
@@ -491,7 +622,20 @@ module spmv_cluster_tb;
     end
 
     // Stream transfers
+    if (panel_tvalid && panel_tready) begin
+      if (checks_on && epoch_panel_beats >= PANEL_BEATS * (epoch_panel_ends + 2)) begin
+        fail($sformatf("panel load beat %0d accepted after %0d end-of-panel markers, more than two panels ahead",
+                       epoch_panel_beats, epoch_panel_ends));
+      end
+      epoch_panel_beats++;
+    end
     if (hdr_valid && hdr_ready) begin
+      for (int half = 0; half < 2; half++) begin
+        if (hdr_data[64 * half + 58] && hdr_data[64 * half + 57]) begin
+          panel_ends_seen++;
+          epoch_panel_ends++;
+        end
+      end
       header_transfers++;
       idle_cycles = 0;
     end
@@ -645,6 +789,8 @@ module spmv_cluster_tb;
   // Resets
   task automatic forget_core_state();
     core_epoch++;
+    epoch_panel_ends = 0;
+    epoch_panel_beats = 0;
     results_base = results_received;
     last_core_assert = $realtime;
     for (int index = 0; index < COUNTERS; index++) begin
@@ -740,12 +886,22 @@ module spmv_cluster_tb;
     end
   endtask
 
+  function automatic bit ends_panel(input logic [127:0] beat);
+    return (beat[58] && beat[57]) || (beat[122] && beat[121]);
+  endfunction
+
   task automatic drive_headers(input traffic_t traffic, input int epoch);
     int index = 0;
 
     @(posedge core_clk);
     while (index < header_count && core_epoch == epoch) begin
-      if (draw(HEADER_STREAM, 100) < traffic.header_gap_percent) begin
+      // A hold at a panel start lets the panel load run ahead of the matrix.
+      if (traffic.header_hold_percent > 0 && (index == 0 || ends_panel(header_beats[index - 1]))
+          && draw(HEADER_STREAM, 100) < traffic.header_hold_percent) begin
+        hdr_valid_drive = 1'b0;
+        idle_core(traffic.shortest_header_hold
+                  + draw(HEADER_STREAM, traffic.longest_header_hold - traffic.shortest_header_hold + 1), epoch);
+      end else if (draw(HEADER_STREAM, 100) < traffic.header_gap_percent) begin
         hdr_valid_drive = 1'b0;
         idle_core(1 + draw(HEADER_STREAM, traffic.longest_gap), epoch);
       end
@@ -791,12 +947,20 @@ module spmv_cluster_tb;
     nz_valid_drive = 1'b0;
   endtask
 
-  task automatic drive_panels(input traffic_t traffic, input int first, input int last, input int epoch);
+  task automatic drive_panels(input traffic_t traffic, input int first, input int last, input int ends_base,
+                              input int epoch);
     int index = first;
 
     @(posedge core_clk);
     while (index < last && core_epoch == epoch) begin
-      if (index % PANEL_BEATS == 0 && draw(PANEL_STREAM, 100) < traffic.panel_hold_percent) begin
+      // A panel's last load beat waits until every beat of that panel is queued.
+      if (traffic.held_loads && index % PANEL_BEATS == PANEL_BEATS - 1) begin
+        panel_valid_drive = 1'b0;
+        while (panel_ends_seen - ends_base <= index / PANEL_BEATS && core_epoch == epoch) begin
+          @(posedge core_clk);
+        end
+        idle_core(LOAD_RELEASE_WAIT, epoch);
+      end else if (index % PANEL_BEATS == 0 && draw(PANEL_STREAM, 100) < traffic.panel_hold_percent) begin
         panel_valid_drive = 1'b0;
         idle_core(traffic.shortest_panel_hold
                   + draw(PANEL_STREAM, traffic.longest_panel_hold - traffic.shortest_panel_hold + 1), epoch);
@@ -823,15 +987,16 @@ module spmv_cluster_tb;
 
   task automatic run_streams(input traffic_t traffic, input int epoch);
     int ahead = traffic.panels_ahead * PANEL_BEATS;
+    int ends_base = panel_ends_seen;
 
     if (ahead > panel_count) begin
       ahead = panel_count;
     end
     if (ahead > 0) begin
-      drive_panels(traffic, 0, ahead, epoch);
+      drive_panels(traffic, 0, ahead, ends_base, epoch);
     end
     fork
-      drive_panels(traffic, ahead, panel_count, epoch);
+      drive_panels(traffic, ahead, panel_count, ends_base, epoch);
       drive_headers(traffic, epoch);
       drive_values(traffic, epoch);
     join
@@ -865,7 +1030,7 @@ module spmv_cluster_tb;
 
     counter_value[BEATS] += 32'(case_beats);
     counter_value[ROWS] += 32'(result_count);
-    counter_value[STREAM_ERRORS] += (traffic.unmarked_beat >= 0) ? 32'd1 : 32'd0;
+    counter_value[STREAM_ERRORS] += 32'(case_stream_errors) + ((traffic.unmarked_beat >= 0) ? 32'd1 : 32'd0);
     for (int lane = 0; lane < LANES; lane++) begin
       counter_value[3 * (lane + 1) + GATHERS] += 32'(lane_gathers[lane]);
       counter_known[3 * (lane + 1) + DENIED] = 1'b0;
@@ -882,6 +1047,10 @@ module spmv_cluster_tb;
     traffic.panel_hold_percent = 0;
     traffic.shortest_panel_hold = 0;
     traffic.longest_panel_hold = 0;
+    traffic.header_hold_percent = 0;
+    traffic.shortest_header_hold = 0;
+    traffic.longest_header_hold = 0;
+    traffic.held_loads = 1'b0;
     traffic.ready_percent = 100;
     traffic.stall_permille = 0;
     traffic.longest_stall = 1;
@@ -993,6 +1162,42 @@ module spmv_cluster_tb;
     end
   endtask
 
+  // Offers a read of lane 7's GATHERS as soon as a read of the first address is accepted, and
+  // checks both answers. The ring monitor fails the run if the second is taken too early.
+  task automatic back_to_back(input logic [15:0] address, input logic error, input logic [31:0] data);
+    logic [32:0] first = '1;
+    int cycles = 0;
+
+    ring_ready_percent = 100;
+    @(posedge ring_clk);
+    ring_write_drive = 1'b0;
+    ring_address_drive = address;
+    ring_valid_drive = 1'b1;
+    do begin
+      @(posedge ring_clk);
+    end while (!ring_req_ready);
+    ring_address_drive = counter_address(3 * LANES + GATHERS);
+    do begin
+      @(posedge ring_clk);
+      if (ring_rsp_valid && ring_rsp_ready) begin
+        first = {ring_rsp_error, ring_rsp_rdata};
+      end
+      cycles++;
+      if (cycles > RING_LIMIT) begin
+        fail($sformatf("request after %s not accepted in %0d ring cycles", register_name(address), RING_LIMIT));
+      end
+    end while (!ring_req_ready);
+    ring_valid_drive = 1'b0;
+    do begin
+      @(posedge ring_clk);
+    end while (!(ring_rsp_valid && ring_rsp_ready));
+    ring_ready_percent = 70;
+    if (first != {error, data} || {ring_rsp_error, ring_rsp_rdata} != {1'b0, counter_value[3 * LANES + GATHERS]}) begin
+      fail($sformatf("back-to-back reads of %s and lane 7 GATHERS gave %09h and %09h", register_name(address), first,
+                     {ring_rsp_error, ring_rsp_rdata}));
+    end
+  endtask
+
   task automatic check_identity();
     logic [31:0] value;
     ring_read(ID_ADDRESS, value);
@@ -1091,9 +1296,10 @@ module spmv_cluster_tb;
   endtask
 
   // Core cycles from acceptance to response of one access, with no reset.
-  task automatic access_time(input logic write, input logic [15:0] address, output int cycles);
+  task automatic access_time(input logic write, input logic [15:0] address, input logic [31:0] data,
+                             output int cycles);
     ring_answer_t answer;
-    ring_access(write, address, '0, 1'b0, answer);
+    ring_access(write, address, data, 1'b0, answer);
     if (answer.error || answer.dropped) begin
       fail($sformatf("access of %s answered with an error", register_name(address)));
     end
@@ -1156,6 +1362,9 @@ module spmv_cluster_tb;
     traffic.panel_hold_percent = 60;
     traffic.shortest_panel_hold = 100;
     traffic.longest_panel_hold = 600;
+    traffic.header_hold_percent = 40;
+    traffic.shortest_header_hold = 1800;
+    traffic.longest_header_hold = 3000;
     play_case(traffic);
     check_counters();
   endtask
@@ -1169,12 +1378,34 @@ module spmv_cluster_tb;
   endtask
 
   task automatic test_chained();
-    string names [4] = '{"specials", "empty_rows", "panels", "mixed"};
+    string names [4] = '{"stream_ends", "empty_rows", "panels", "mixed"};
+    traffic_t traffic = gapped_traffic(10, 80);
+
+    traffic.header_hold_percent = 20;
+    traffic.shortest_header_hold = 200;
+    traffic.longest_header_hold = 1200;
     foreach (names[index]) begin
       case_name = names[index];
       load_case(case_name);
-      play_case(gapped_traffic(10, 80));
+      play_case(traffic);
     end
+
+    // Grant order
+    // Every DENIED count is read here, and the grants case moves each by an exact amount.
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(counter_address(3 * (lane + 1) + DENIED), counter_value[3 * (lane + 1) + DENIED]);
+    end
+    case_name = "grants";
+    load_case(case_name);
+    predict_denials();
+    traffic = gapped_traffic(10, 80);
+    traffic.held_loads = 1'b1;
+    play_case(traffic);
+    for (int lane = 0; lane < LANES; lane++) begin
+      counter_value[3 * (lane + 1) + DENIED] += 32'(expected_denials[lane]);
+      counter_known[3 * (lane + 1) + DENIED] = 1'b1;
+    end
+    $display("chained: grants case denials by lane %p", expected_denials);
     check_counters();
   endtask
 
@@ -1219,27 +1450,14 @@ module spmv_cluster_tb;
     check_counters();
 
     // Back-to-back requests
-    ring_ready_percent = 100;
-    @(posedge ring_clk);
-    ring_write_drive = 1'b0;
-    ring_address_drive = ID_ADDRESS;
-    ring_valid_drive = 1'b1;
-    do @(posedge ring_clk); while (!ring_req_ready);
-    first.data = '0;
-    ring_address_drive = counter_address(3 * LANES + GATHERS);
-    do begin
-      @(posedge ring_clk);
-      if (ring_rsp_valid && ring_rsp_ready) begin
-        first.data = ring_rsp_rdata;
-      end
-    end while (!ring_req_ready);
-    ring_valid_drive = 1'b0;
-    do @(posedge ring_clk); while (!(ring_rsp_valid && ring_rsp_ready));
-    second.data = ring_rsp_rdata;
-    if (first.data != IDENTITY || second.data != counter_value[3 * LANES + GATHERS]) begin
-      fail($sformatf("back-to-back reads gave %08h and %08h", first.data, second.data));
-    end
-    ring_ready_percent = 70;
+    // Each path through the master (local register, own bridge, ring, claimed or not) must
+    // hold off a second request until its response is taken.
+    back_to_back(ID_ADDRESS, 1'b0, IDENTITY);
+    back_to_back(counter_address(BEATS), 1'b0, counter_value[BEATS]);
+    back_to_back(16'h0002, 1'b1, '0);
+    back_to_back(counter_address(3 * 4 + DENIED), 1'b0, counter_value[3 * 4 + DENIED]);
+    back_to_back(counter_address(3 * LANES + STALLS), 1'b0, counter_value[3 * LANES + STALLS]);
+    back_to_back(16'h0910, 1'b1, '0);
 
     // Counters start just below 2^32, so that they wrap during the traffic.
     for (int index = 0; index < COUNTERS; index++) begin
@@ -1330,6 +1548,9 @@ module spmv_cluster_tb;
   task automatic test_core_reset();
     logic [31:0] value;
     int cycles;
+    int own;
+    int index;
+    int resets;
     ring_answer_t answer;
 
     wait_ring_status(1'b0);
@@ -1338,13 +1559,22 @@ module spmv_cluster_tb;
     core_reset_in_traffic(gapped_traffic(10, 80), 1'b1);
     check_counters();
 
-    // Core resets across a ring write
-    access_time(1'b1, counter_address(3 + DENIED), cycles);
-    $display("core_reset: %0d core resets across a ring write of %0d core cycles", (cycles + 2) / sweep_step + 1,
-             cycles);
-    for (int offset = 0; offset <= cycles + 2; offset += sweep_step) begin
+    // Core resets across ring writes
+    // The reset point moves by one core cycle over an access to a lane, and the target node
+    // moves with it. So every node is cut at every ninth cycle, and the nodes together at
+    // every cycle. Node 0's own registers answer sooner, and points after its answer are left
+    // out.
+    access_time(1'b1, counter_address(BEATS), '0, own);
+    access_time(1'b1, counter_address(3 + DENIED), '0, cycles);
+    resets = 0;
+    for (int offset = 0, step = 0; offset <= cycles + 2; offset += sweep_step, step++) begin
+      if (step % (LANES + 1) == 0 && offset > own + 2) begin
+        continue;
+      end
+      resets++;
+      index = 3 * (step % (LANES + 1)) + (step / (LANES + 1)) % 3;
       fork
-        ring_access(1'b1, counter_address(3 + DENIED), 32'h0100_0000 + 32'(offset), 1'b0, answer);
+        ring_access(1'b1, counter_address(index), 32'h0100_0000 + 32'(offset), 1'b0, answer);
         reset_in_access(ring_requests,
                         real'(offset) * core_period + real'(draw(TEST_STREAM, 1000)) * core_period / 1000.0, 1'b1,
                         1'b0);
@@ -1353,12 +1583,39 @@ module spmv_cluster_tb;
         fail("write dropped without a ring reset");
       end
       wait_for_readys();
-      read_after_core_reset(counter_address(3 + DENIED), value);
+      read_after_core_reset(counter_address(index), value);
       if (value != '0) begin
-        fail($sformatf("lane 0 DENIED reads %08h after a core reset %0d cycles into the write", value, offset));
+        fail($sformatf("%s reads %08h after a core reset %0d cycles into a write",
+                       register_name(counter_address(index)), value, offset));
       end
     end
+    $display("core_reset: %0d core resets across ring writes of up to %0d core cycles", resets, cycles);
     check_identity();
+    check_counters();
+
+    // A parked core never hangs the ring
+    // The core reset starts at a random point of an access to each node and is held until
+    // the answer comes.
+    for (int node = 0; node <= LANES; node++) begin
+      int requests = ring_requests;
+      index = 3 * node + draw(TEST_STREAM, 3);
+      fork
+        ring_access(1'b1, counter_address(index), 32'h0200_0000 + 32'(node), 1'b0, answer);
+        begin
+          wait (ring_requests != requests);
+          #(real'(draw(TEST_STREAM, cycles)) * core_period);
+          assert_core_reset();
+        end
+      join
+      #(CORE_RESET_TIME);
+      release_core_reset();
+      wait_for_readys();
+      read_after_core_reset(counter_address(index), value);
+      if (value != '0) begin
+        fail($sformatf("%s reads %08h after a core reset during a write", register_name(counter_address(index)),
+                       value));
+      end
+    end
     check_counters();
 
     // Full case after the resets
@@ -1373,7 +1630,9 @@ module spmv_cluster_tb;
     logic [31:0] value;
     logic [31:0] written;
     int cycles;
+    int own;
     int index;
+    int step;
 
     wait_ring_status(1'b0);
 
@@ -1404,28 +1663,46 @@ module spmv_cluster_tb;
     join
     check_counters();
 
-    // Ring resets across a write
-    for (int target = 0; target < 2; target++) begin
-      index = (target == 0) ? BEATS : 3 * LANES + STALLS;
-      access_time(1'b1, counter_address(index), cycles);
-      counter_value[index] = '0;
-      for (int offset = 0; offset <= cycles; offset += int'(RING_PERIOD / core_period) + 1) begin
-        written = 32'h0ACE_0000 + 32'(offset);
+    // Ring resets across writes to every counter
+    // On each node the reset moves by a little more than two ring cycles over the access,
+    // from a start one ring cycle later on every other node, and the node's three registers
+    // take turns. The read in the first cycle after the reset must find the old or the
+    // written value, never the answer of the cut write (zero), so every counter starts
+    // nonzero. An answered write must have been done.
+    for (index = 0; index < COUNTERS; index++) begin
+      if (counter_value[index] == '0) begin
+        counter_value[index] = 32'h0ACE_F000 + 32'(index);
+        ring_write(counter_address(index), counter_value[index]);
+      end
+    end
+    access_time(1'b0, counter_address(BEATS), '0, own);
+    access_time(1'b0, counter_address(3 * LANES + GATHERS), '0, cycles);
+    step = int'(RING_PERIOD / core_period) + 1;
+    for (int node = 0; node <= LANES; node++) begin
+      for (int offset = (node % 2) * step, turn = 0; offset <= ((node == 0) ? own : cycles);
+           offset += 2 * step, turn++) begin
+        ring_answer_t check;
+
+        index = 3 * node + turn % 3;
+        written = 32'h0ACE_0000 + 32'(index << 10) + 32'(offset);
         fork
           ring_access(1'b1, counter_address(index), written, 1'b0, answer);
           reset_in_access(ring_requests, real'(offset) * core_period, 1'b0, 1'b1);
         join
-        ring_read(counter_address(index), value);
-        if (!answer.dropped && value != written) begin
+        ring_access(1'b0, counter_address(index), '0, 1'b1, check);
+        if (check.dropped || check.error) begin
+          fail($sformatf("read of %s after a ring reset answered with an error",
+                         register_name(counter_address(index))));
+        end
+        if (!answer.dropped && check.data != written) begin
           fail($sformatf("%s reads %08h after an answered write of %08h", register_name(counter_address(index)),
-                         value, written));
+                         check.data, written));
         end
-        if (answer.dropped && value != written && counter_known[index] && value != counter_value[index]) begin
+        if (answer.dropped && check.data != written && check.data != counter_value[index]) begin
           fail($sformatf("%s reads %08h after a dropped write of %08h over %08h",
-                         register_name(counter_address(index)), value, written, counter_value[index]));
+                         register_name(counter_address(index)), check.data, written, counter_value[index]));
         end
-        counter_value[index] = value;
-        counter_known[index] = 1'b1;
+        counter_value[index] = check.data;
       end
     end
 
@@ -1449,23 +1726,6 @@ module spmv_cluster_tb;
       check_identity();
     end
 
-    // Dropped writes to every counter
-    for (index = 0; index < COUNTERS; index++) begin
-      written = 32'h0DD0_0000 + 32'(index);
-      fork
-        ring_access(1'b1, counter_address(index), written, 1'b0, answer);
-        reset_in_access(ring_requests, real'(draw(TEST_STREAM, 1600)) * RING_PERIOD / 100.0, 1'b0, 1'b1);
-      join
-      ring_access(1'b0, counter_address(index), '0, 1'b1, answer);
-      if (answer.error || answer.dropped) begin
-        fail($sformatf("read of %s after a ring reset answered with an error", register_name(counter_address(index))));
-      end
-      if (answer.data != written && answer.data != counter_value[index]) begin
-        fail($sformatf("%s reads %08h after a write of %08h over %08h was cut by a ring reset",
-                       register_name(counter_address(index)), answer.data, written, counter_value[index]));
-      end
-      counter_value[index] = answer.data;
-    end
     check_counters();
     check_identity();
   endtask

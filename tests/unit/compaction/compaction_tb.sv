@@ -59,7 +59,7 @@ module compaction_tb;
   );
 
   // Case files
-  logic [31:0] meta [5];
+  logic [31:0] meta [6];
   logic [127:0] hdr_mem [MAX_LINES];
   logic [259:0] nz_mem [MAX_LINES];
   logic [371:0] beat_mem [MAX_LINES];
