@@ -56,14 +56,22 @@ module gather_queue
     RETURNED
   } entry_state_t;
 
-  // One-hot of the lowest set bit, with a log-depth prefix OR
-  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] bits);
-    logic [DEPTH-1:0] below;
-    below = bits << 1;
-    for (int shift = 1; shift < DEPTH; shift = shift * 2) begin
-      below = below | (below << shift);
+  // OR of every lower bit, with a log-depth prefix
+  function automatic logic [2*DEPTH-1:0] prefix_or(input logic [2*DEPTH-1:0] bits);
+    logic [2*DEPTH-1:0] result;
+    result = bits << 1;
+    for (int shift = 1; shift < 2 * DEPTH; shift = shift * 2) begin
+      result = result | (result << shift);
     end
-    return bits & ~below;
+    return result;
+  endfunction
+
+  // Whether any marked entry is older. The entries at or above the head come first, so the
+  // prefix runs over the marked entries of that group followed by all marked entries.
+  function automatic logic [DEPTH-1:0] any_older(input logic [DEPTH-1:0] bits, input logic [DEPTH-1:0] from_head);
+    logic [2*DEPTH-1:0] prefix;
+    prefix = prefix_or({bits, bits & from_head});
+    return (from_head & prefix[DEPTH-1:0]) | (~from_head & prefix[2*DEPTH-1:DEPTH]);
   endfunction
 
   function automatic logic [E-1:0] advance(input logic [E-1:0] pointer);
@@ -81,12 +89,13 @@ module gather_queue
   logic [1:0]       loaded;
 
   // Pointers
-  logic [E-1:0] insert_ptr;
-  logic         insert_lap;
-  logic [E-1:0] head_ptr;
-  logic         head_lap;
-  logic [E-1:0] read_ptr;
-  logic         retire_q;
+  logic [E-1:0]     insert_ptr;
+  logic             insert_lap;
+  logic [E-1:0]     head_ptr;
+  logic             head_lap;
+  logic [DEPTH-1:0] from_head;
+  logic [DEPTH-1:0] read_select;
+  logic             retire_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -101,94 +110,115 @@ module gather_queue
   // The head moves when the strobe is captured and the read-out in the next cycle uses the
   // old head, so the stall test below always looks at the entry that retires next. The top
   // may insert into the retired entry from that next cycle on, because the write lands at
-  // its end, after the read-out.
+  // its end, after the read-out. from_head marks the entries at or above the head and moves
+  // with it, so the issue select needs no compare against the pointer.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_ptr <= '0;
       head_lap <= 1'b0;
+      from_head <= '1;
       retire_q <= 1'b0;
     end else begin
       retire_q <= retire_beat;
       if (retire_beat) begin
         head_ptr <= advance(head_ptr);
         head_lap <= head_lap ^ (head_ptr == E'(DEPTH - 1));
+        from_head <= (head_ptr == E'(DEPTH - 1)) ? '1 : from_head << 1;
       end
     end
   end
 
+  // The read-out selects the old head one-hot, so that no pointer bit fans out to every
+  // entry's value and element.
   always_ff @(posedge clk) begin
-    read_ptr <= head_ptr;
+    read_select <= from_head & ~(from_head << 1);
   end
 
   // Loaded marks
+  logic [1:0] loaded_next;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (panel_loaded && panel_loaded_parity == 1'(p)) begin
+        loaded_next[p] = 1'b1;
+      end else if (retire_panel && retire_parity == 1'(p)) begin
+        loaded_next[p] = 1'b0;
+      end else begin
+        loaded_next[p] = loaded[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       loaded <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (panel_loaded && panel_loaded_parity == 1'(p)) begin
-          loaded[p] <= 1'b1;
-        end else if (retire_panel && retire_parity == 1'(p)) begin
-          loaded[p] <= 1'b0;
-        end
-      end
+      loaded <= loaded_next;
     end
   end
 
   // Issue select
+  // An entry is the second pick when every older eligible entry lies in one bank and that bank
+  // is not its own. We test this one bank bit at a time, with a prefix OR over the eligible
+  // entries whose bit is set and another over those whose bit is clear, so the second pick
+  // never waits for the first.
   logic [DEPTH-1:0] eligible;
-  logic [DEPTH-1:0] from_head;
-  logic [7:0]       bank_onehot [DEPTH];
+  logic [DEPTH-1:0] column_bit [12];
+  logic [DEPTH-1:0] entry_bit [E];
+  logic [DEPTH-1:0] older_set [3];
+  logic [DEPTH-1:0] older_clear [3];
+  logic [DEPTH-1:0] older;
+  logic [DEPTH-1:0] one_bank;
+  logic [DEPTH-1:0] other_bank;
   logic [DEPTH-1:0] first_pick;
   logic [DEPTH-1:0] second_pick;
-  logic [7:0]       first_bank;
-  logic [DEPTH-1:0] same_bank;
-  logic [DEPTH-1:0] upper;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      eligible[e] = (state[e] == WAITING) && loaded[parity[e]];
-      from_head[e] = (E'(e) >= head_ptr);
-      bank_onehot[e] = 8'b1 << column[e][2:0];
+      for (int b = 0; b < 12; b++) begin
+        column_bit[b][e] = column[e][b];
+      end
+      for (int b = 0; b < E; b++) begin
+        entry_bit[b][e] = 1'(e >> b);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      older_set[k] = any_older(eligible & column_bit[k], from_head);
+      older_clear[k] = any_older(eligible & ~column_bit[k], from_head);
     end
 
-    upper = eligible & from_head;
-    first_pick = (|upper) ? lowest(upper) : lowest(eligible);
-
-    first_bank = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      first_bank = first_bank | (first_pick[e] ? bank_onehot[e] : 8'b0);
-    end
-    for (int e = 0; e < DEPTH; e++) begin
-      same_bank[e] = |(bank_onehot[e] & first_bank);
+    older = any_older(eligible, from_head);
+    one_bank = '1;
+    other_bank = '0;
+    for (int k = 0; k < 3; k++) begin
+      one_bank = one_bank & ~(older_set[k] & older_clear[k]);
+      other_bank = other_bank | (column_bit[k] ^ older_set[k]);
     end
 
-    upper = eligible & ~same_bank & from_head;
-    second_pick = (|upper) ? lowest(upper) : lowest(eligible & ~same_bank);
+    first_pick = eligible & ~older;
+    second_pick = eligible & older & one_bank & other_bank;
   end
 
   // Request registers
-  logic [11:0]  pick_column [2];
-  logic [E-1:0] pick_entry [2];
-  logic [1:0]   pick_parity;
+  logic [DEPTH-1:0] picks [2];
+  logic [11:0]      pick_column [2];
+  logic [E-1:0]     pick_entry [2];
+  logic [1:0]       pick_parity;
 
   always_comb begin
+    picks[0] = first_pick;
+    picks[1] = second_pick;
     for (int r = 0; r < 2; r++) begin
-      pick_column[r] = '0;
-      pick_entry[r] = '0;
-      pick_parity[r] = 1'b0;
-    end
-    for (int e = 0; e < DEPTH; e++) begin
-      if (first_pick[e]) begin
-        pick_column[0] = pick_column[0] | column[e];
-        pick_entry[0] = pick_entry[0] | E'(e);
-        pick_parity[0] = pick_parity[0] | parity[e];
+      for (int b = 0; b < 12; b++) begin
+        pick_column[r][b] = |(picks[r] & column_bit[b]);
       end
-      if (second_pick[e]) begin
-        pick_column[1] = pick_column[1] | column[e];
-        pick_entry[1] = pick_entry[1] | E'(e);
-        pick_parity[1] = pick_parity[1] | parity[e];
+      for (int b = 0; b < E; b++) begin
+        pick_entry[r][b] = |(picks[r] & entry_bit[b]);
       end
+      pick_parity[r] = |(picks[r] & parity);
     end
   end
 
@@ -196,7 +226,7 @@ module gather_queue
     if (rst) begin
       req_valid <= '0;
     end else begin
-      req_valid <= {|second_pick, |first_pick};
+      req_valid <= {|second_pick, |eligible};
     end
   end
 
@@ -250,22 +280,54 @@ module gather_queue
     end
   end
 
+  // Each event reaches an entry only in the one state it leaves, so no two meet on an entry and
+  // their order is free. Returns and grants come first, because they arrive late from the
+  // ports.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (rst) begin
         state[e] <= RETURNED;
+      end else if (return_hit[0][e] || return_hit[1][e]) begin
+        state[e] <= RETURNED;
+      end else if (grant_hit[e]) begin
+        state[e] <= ISSUED;
+      end else if (deny_hit[e]) begin
+        state[e] <= WAITING;
       end else if (insert_hit[e] && slot_nonzero) begin
         state[e] <= WAITING;
       end else if (insert_hit[e]) begin
         state[e] <= RETURNED;
       end else if (first_pick[e] || second_pick[e]) begin
         state[e] <= PRESENTED;
-      end else if (grant_hit[e]) begin
-        state[e] <= ISSUED;
-      end else if (deny_hit[e]) begin
-        state[e] <= WAITING;
-      end else if (return_hit[0][e] || return_hit[1][e]) begin
-        state[e] <= RETURNED;
+      end
+    end
+  end
+
+  // Eligibility
+  // The eligible bits are the next cycle's waiting state and loaded mark combined, so that the
+  // issue select starts from flops. Grants and returns never reach a waiting entry, so they
+  // are left out, which keeps the return ports off this path.
+  logic [DEPTH-1:0] waiting_next;
+  logic [DEPTH-1:0] parity_next;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (insert_hit[e]) begin
+        waiting_next[e] = slot_nonzero;
+        parity_next[e] = slot_parity;
+      end else begin
+        waiting_next[e] = (state[e] == WAITING && !first_pick[e] && !second_pick[e]) || deny_hit[e];
+        parity_next[e] = parity[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (rst) begin
+        eligible[e] <= 1'b0;
+      end else begin
+        eligible[e] <= waiting_next[e] && loaded_next[parity_next[e]];
       end
     end
   end
@@ -280,18 +342,39 @@ module gather_queue
         tail[e] <= slot_tail;
         parity[e] <= slot_parity;
       end
-      if (return_hit[0][e]) begin
-        element[e] <= ret_data[31:0];
-      end else if (return_hit[1][e]) begin
-        element[e] <= ret_data[63:32];
-      end
+    end
+  end
+
+  // The element takes an AND-OR of both return ports and its own value, so that the late
+  // entry decode passes one gate. The ports never return the same entry in one cycle.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      element[e] <= (return_hit[0][e] ? ret_data[31:0] : '0)
+                  | (return_hit[1][e] ? ret_data[63:32] : '0)
+                  | (return_hit[0][e] || return_hit[1][e] ? '0 : element[e]);
     end
   end
 
   // Retire read-out
   // A slot without a nonzero multiplies -0.0 by +0.0, so its product is the -0.0 that the
   // segmented adder takes as an empty operand.
-  wire head_nonzero = nonzero[read_ptr];
+  logic        head_nonzero;
+  logic        head_tail;
+  logic [31:0] head_value;
+  logic [31:0] head_element;
+
+  always_comb begin
+    head_nonzero = |(read_select & nonzero);
+    head_tail = |(read_select & tail);
+    head_value = '0;
+    head_element = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_select[e]) begin
+        head_value = head_value | value[e];
+        head_element = head_element | element[e];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -299,13 +382,13 @@ module gather_queue
       mult_tail <= 1'b0;
     end else begin
       mult_nonzero <= retire_q && head_nonzero;
-      mult_tail <= retire_q && tail[read_ptr];
+      mult_tail <= retire_q && head_tail;
     end
   end
 
   always_ff @(posedge clk) begin
-    mult_value <= head_nonzero ? value[read_ptr] : NEGATIVE_ZERO;
-    mult_element <= head_nonzero ? element[read_ptr] : '0;
+    mult_value <= head_nonzero ? head_value : NEGATIVE_ZERO;
+    mult_element <= head_nonzero ? head_element : '0;
   end
 
   // Stall event
@@ -328,6 +411,22 @@ module gather_queue
         end
       end
       assert (!(ret_valid[0] && ret_valid[1] && ret_entry[E-1:0] == ret_entry[2*E-1:E]));
+    end
+  end
+
+  // Derived registers
+  // The invariants hold only once a reset has set the state, so the check waits for one.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (!rst && reset_seen) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        assert (eligible[e] == (state[e] == WAITING && loaded[parity[e]]));
+        assert (from_head[e] == (E'(e) >= head_ptr));
+      end
     end
   end
 

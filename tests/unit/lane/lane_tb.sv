@@ -252,6 +252,7 @@ module lane_tb;
   int  request_cycles = 0;
   int  first_chain_cycle = -1;
   int  largest_count = 0;
+  int  one_bank_cycles = 0;
 
   function automatic int bank_of(input logic [11:0] column);
     return int'(column[2:0]);
@@ -279,6 +280,17 @@ module lane_tb;
     picks.entry[0] = E'(first < 0 ? 0 : first);
     picks.entry[1] = E'(second < 0 ? 0 : second);
     return picks;
+  endfunction
+
+  function automatic int model_eligible_count();
+    int count;
+    count = 0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (model_state[e] == M_WAITING && model_loaded[beats[model_beat[e]].parity]) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic chain_t expected_chain(input int b);
@@ -322,6 +334,9 @@ module lane_tb;
     k = cycle;
 
     next_requests = model_picks();
+    if (next_requests.valid == 2'b01 && model_eligible_count() > 1) begin
+      one_bank_cycles++;
+    end
 
     // Requests on the pins
     for (int r = 0; r < 2; r++) begin
@@ -840,6 +855,24 @@ module lane_tb;
     deny_percent = 0;
     $display("  cycles %0d to %0d: 400 random beats; %0d cycles with two returns, up to %0d entries in use",
              first, cycle, dual_return_cycles, largest_count);
+
+    // Random traffic in two banks, so that the second request often finds no other bank
+    deny_percent = 40;
+    first = cycle;
+    one_bank_cycles = 0;
+    for (int i = 0; i < 200; i++) begin
+      int b;
+      b = random_beat();
+      beats[b].column[2:0] = 3'(random_below(2) == 0 ? lane : lane + 5);
+      insert_queue.push_back(b);
+    end
+    wait_until_idle();
+    deny_percent = 0;
+    if (one_bank_cycles == 0) begin
+      fail("no cycle had waiting entries in one bank only");
+    end
+    $display("  cycles %0d to %0d: 200 random beats in banks %0d and %0d; %0d cycles with one request and more entries waiting",
+             first, cycle, lane, (lane + 5) % 8, one_bank_cycles);
 
     // Both SRAMs hold their last load exactly
     queue_sweep(0);
