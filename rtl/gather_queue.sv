@@ -414,20 +414,4 @@ module gather_queue
     end
   end
 
-  // Derived registers
-  // The invariants hold only once a reset has set the state, so the check waits for one.
-  logic reset_seen;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= 1'b1;
-    end
-    if (!rst && reset_seen) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        assert (eligible[e] == (state[e] == WAITING && loaded[parity[e]]));
-        assert (from_head[e] == (E'(e) >= head_ptr));
-      end
-    end
-  end
-
 endmodule

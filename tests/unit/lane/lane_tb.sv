@@ -594,6 +594,21 @@ module lane_tb;
     end
   end
 
+  // The queue's eligibility and age-order registers must agree with the state, loaded marks
+  // and head pointer that they are derived from.
+  always @(negedge core_clk) begin
+    if (model_on && !core_rst) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (dut.u_queue.eligible[e] != (dut.u_queue.state[e] == 2'd0 && dut.u_queue.loaded[dut.u_queue.parity[e]])) begin
+          fail($sformatf("eligible bit of entry %0d disagrees with its state and loaded mark", e));
+        end
+        if (dut.u_queue.from_head[e] != (E'(e) >= dut.u_queue.head_ptr)) begin
+          fail($sformatf("age-order bit of entry %0d disagrees with the head pointer", e));
+        end
+      end
+    end
+  end
+
   // Sequencing helpers, run on the rising edge so that they never race the bench's own step
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);
