@@ -28,7 +28,7 @@ openroad = env $(3) openroad -no_init -exit -log $(2) $(1) > /dev/null || { tail
 .PHONY: all lane cluster lane-synth lane-place lane-views cluster-synth cluster-place \
         lane-depth-count ci ci-flow ci-lane ci-early check-floorplan rules clean FORCE
 
-all: lane cluster
+all: lane-final cluster-final
 
 lane: lane-place lane-views
 cluster: cluster-place
@@ -122,6 +122,65 @@ $(LANE)/3_3_place.odb: $(LANE)/stamps/place.sha
 	$(call openroad,flow/place.tcl,$(LANE)/logs/3_3_place.log,$(LANE_ENV) INPUT=$(LANE)/3_2_scan.odb)
 	head -n 2 $(LANE)/reports/place_timing.txt
 
+# Back end of either level: clock tree, global and detailed routing, fill, parasitics and GDS.
+# Arguments: level folder, stage environment, constraints, GDS files to merge, LEFs for the
+# GDS writer.
+define back_end
+$(1)/stamps/cts.sha: $(1)/3_3_place.odb flow/cts.tcl $(3) $(OPENROAD_COMMON) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2)
+
+$(1)/4_cts.odb: $(1)/stamps/cts.sha
+	$$(call openroad,flow/cts.tcl,$(1)/logs/4_cts.log,$(2) INPUT=$(1)/3_3_place.odb)
+
+$(1)/stamps/grt.sha: $(1)/4_cts.odb flow/global_route.tcl $(3) $(OPENROAD_COMMON) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2)
+
+$(1)/5_1_grt.odb: $(1)/stamps/grt.sha
+	$$(call openroad,flow/global_route.tcl,$(1)/logs/5_1_grt.log,$(2) INPUT=$(1)/4_cts.odb)
+
+$(1)/stamps/route.sha: $(1)/5_1_grt.odb flow/detail_route.tcl $(OPENROAD_COMMON) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2)
+
+$(1)/5_2_route.odb: $(1)/stamps/route.sha
+	$$(call openroad,flow/detail_route.tcl,$(1)/logs/5_2_route.log,$(2) INPUT=$(1)/5_1_grt.odb)
+
+$(1)/stamps/finish.sha: $(1)/5_2_route.odb flow/finish.tcl $(OPENROAD_COMMON) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v &: $(1)/stamps/finish.sha
+	$$(call openroad,flow/finish.tcl,$(1)/logs/6_final.log,$(2) INPUT=$(1)/5_2_route.odb)
+
+$(1)/6_final.spef: $(1)/6_final.odb flow/extract.tcl
+	$$(call openroad,flow/extract.tcl,$(1)/logs/6_extract.log,$(2) INPUT=$(1)/6_final.odb)
+
+# The GDS writer finds the LEFs from the DEF's folder.
+$(1)/6_final.gds: $(1)/6_final.def $(4)
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(5) --reference-dir $(1)
+	env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$$(notdir $(1)) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(4)" -rd seal_file= -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $$(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1 || { tail -n 20 $(1)/logs/6_gds.log; exit 1; }
+endef
+
+PYTHON_EXE ?= python3
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(RULE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef
+LANE_BACK_ENV := $(LANE_ENV) CORNERS="SS FF" HOLD_MARGIN=15
+TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10
+
+$(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS)))
+
+lane-final: $(LANE)/6_final.gds $(LANE)/views/spmv_lane.lef
+
+# Partition views from the final layout, one Liberty corner a session
+$(LANE)/stamps/views_final.sha: $(LANE)/6_final.odb $(LANE)/6_final.spef flow/views.tcl constraints/spmv_lane.func.sdc $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LANE)/views/spmv_lane.lef $(foreach corner,ss tt ff,$(LANE)/views/spmv_lane_$(corner).lib) &: $(LANE)/stamps/views_final.sha
+	for corner in SS TT FF; do \
+	  $(call openroad,flow/views.tcl,$(LANE)/logs/views_final_$$corner.log,$(LANE_ENV) INPUT=$(LANE)/6_final.odb SPEF=$(LANE)/6_final.spef VIEWS=$(LANE)/views CORNER=$$corner); \
+	done
+
 # Partition views for the top, from the placed database; figures that rest on them are estimates
 LANE_VIEWS := $(LANE)/views_placed
 
@@ -148,7 +207,9 @@ lane-depth-count: $(KIT)/stamp
 
 # Cluster top, with the lane as a black box in synthesis and as its views in layout
 
-TOP_ENV := DESIGN=spmv_cluster OUT=$(TOP) RULES=$(RULES)/top.tcl SDC=constraints/spmv_cluster.func.sdc TOP_LAYER=M7 PIN_H=M6 PIN_V=M7 LANE_VIEWS=$(LANE_VIEWS)
+# The top is placed from the partition's views of its final layout.
+LANE_FINAL_VIEWS := $(LANE)/views
+TOP_ENV := DESIGN=spmv_cluster OUT=$(TOP) RULES=$(RULES)/top.tcl SDC=constraints/spmv_cluster.func.sdc TOP_LAYER=M7 PIN_H=M6 PIN_V=M7 LANE_VIEWS=$(LANE_FINAL_VIEWS)
 
 $(TOP)/stamps/synth.sha: flow/synth.tcl designs/spmv_cluster.json $(TOP_RTL) $(KIT)/stamp FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) PERIOD_PS=1111 BLACKBOX=spmv_lane
@@ -159,7 +220,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth.sha $(KIT)/stamp
 	  yosys -c flow/synth.tcl -l $(TOP)/logs/1_synth.log > /dev/null
 	cat $(TOP)/reports/synth_vt.txt
 
-$(TOP)/stamps/scan.sha: $(TOP)/1_synth.v $(LANE_VIEWS)/spmv_lane.lef flow/scan_swap.tcl $(OPENROAD_COMMON) FORCE
+$(TOP)/stamps/scan.sha: $(TOP)/1_synth.v $(LANE_FINAL_VIEWS)/spmv_lane.lef $(LANE_FINAL_VIEWS)/spmv_lane_ss.lib $(LANE_FINAL_VIEWS)/spmv_lane_ff.lib flow/scan_swap.tcl $(OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/2_1_scan.odb: $(TOP)/stamps/scan.sha
@@ -195,6 +256,10 @@ $(TOP)/stamps/place.sha: $(TOP)/3_2_scan.odb $(RULES)/top.tcl flow/place.tcl con
 $(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
 	$(call openroad,flow/place.tcl,$(TOP)/logs/3_3_place.log,$(TOP_ENV) INPUT=$(TOP)/3_2_scan.odb)
 	head -n 2 $(TOP)/reports/place_timing.txt
+
+$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef))
+
+cluster-final: $(TOP)/6_final.gds $(TOP)/6_final.spef
 
 # CI
 # tests/ci.sh runs the sign-off function checks, the model and unit testbenches, and ci-flow:

@@ -8,16 +8,25 @@ set_thread_count $::env(THREADS)
 # The kit's Liberty has timing groups on output pins, which OpenSTA warns of in every session.
 suppress_message STA 1212
 
-# Liberty of one corner, the slow one unless named, plus the partition's own view at the top
+# Liberty of one corner, the slow one unless named, plus the partition's own view at the top.
+# From the clock tree on, stages load the slow and fast corners together (CORNERS) to repair
+# setup and hold in one session.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {L R SL} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty $kit/lib/${group}_${vt}_$corner.lib
-  }
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $kit/lib/fakeram_256x64.lib
-if {[info exists ::env(LANE_VIEWS)]} {
-  read_liberty $::env(LANE_VIEWS)/spmv_lane_[string tolower $corner].lib
+foreach name $corners {
+  set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+  foreach vt {L R SL} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$option $kit/lib/${group}_${vt}_$name.lib
+    }
+  }
+  read_liberty {*}$option $kit/lib/fakeram_256x64.lib
+  if {[info exists ::env(LANE_VIEWS)]} {
+    read_liberty {*}$option $::env(LANE_VIEWS)/spmv_lane_[string tolower $name].lib
+  }
 }
 
 # Reads the stage's input, from a netlist for the first stage and from a database after it

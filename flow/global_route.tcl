@@ -1,0 +1,49 @@
+# Global routing, with setup and hold repair on its parasitics
+source flow/common.tcl
+source $::env(RULES)
+read_stage $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+
+set trunk [join $rules::trunk_layers -]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $trunk
+set_wire_rc -clock -layer [lindex $rules::trunk_layers 0]
+rules::pad_cells
+set reports $out/reports
+
+# Capacity
+# A quarter of every layer is kept back for the detailed router's pin access and vias.
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+
+# Repair
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+
+# Reports
+estimate_parasitics -global_routing
+foreach name $corners {
+  puts "global_route: corner $name"
+  report_checks -corner $name -path_delay max -format slack_only -digits 1
+  report_checks -corner $name -path_delay min -format slack_only -digits 1
+}
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $reports/grt_timing.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $reports/grt_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/grt_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/grt_timing.txt
+report_design_area
+
+global_connect
+write_db $out/5_1_grt.odb
