@@ -25,7 +25,7 @@ OPENROAD_COMMON := flow/common.tcl $(KIT)/stamp
 # Arguments: script, log, environment settings.
 openroad = env $(3) openroad -no_init -exit -log $(2) $(1) > /dev/null || { tail -n 30 $(2); exit 1; }
 
-.PHONY: all lane cluster lane-synth lane-place lane-views cluster-synth cluster-place \
+.PHONY: all signoff lane-final cluster-final lane cluster lane-synth lane-place lane-views cluster-synth cluster-place \
         lane-depth-count ci ci-flow ci-lane ci-early check-floorplan rules clean FORCE
 
 all: lane-final cluster-final
@@ -165,8 +165,8 @@ endef
 PYTHON_EXE ?= python3
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS := $(RULE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef
-LANE_BACK_ENV := $(LANE_ENV) CORNERS="SS FF" HOLD_MARGIN=15
-TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10
+LANE_BACK_ENV := $(LANE_ENV) CORNERS="SS FF" HOLD_MARGIN=15 GRT_ADJUSTMENT=0.25 GRT_ALLOW_CONGESTION=0
+TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=1
 
 $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS)))
 
@@ -260,6 +260,10 @@ $(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
 $(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef))
 
 cluster-final: $(TOP)/6_final.gds $(TOP)/6_final.spef
+
+# Sign-off of both levels from their final layouts, and the project's own checks
+signoff: lane-final cluster-final
+	THREADS=$(THREADS) flow/signoff.sh
 
 # CI
 # tests/ci.sh runs the sign-off function checks, the model and unit testbenches, and ci-flow:

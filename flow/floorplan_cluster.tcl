@@ -84,4 +84,51 @@ set spine_low [expr {$south_y + $lane_height}]
 set_io_pin_constraint -region "left:$spine_low-$north_y" -pin_names [get_ports {core_clk ring_clk core_rst_n ring_rst_n ring_* scan_*}]
 place_pins -hor_layers $::env(PIN_H) -ver_layers $::env(PIN_V)
 
+# Pins off the reserved tracks
+# The pin placer does not see the reservation, so a north or south pin that lands on a
+# reserved M7 track is moved to the nearest free track that no other pin holds.
+set layer [[ord::get_db_tech] findLayer $rules::reserved_layer]
+set pitch [expr {round($rules::track_pitch * [$block getDbUnitsPerMicron])}]
+set reserved_positions {}
+foreach position [rules::reserved_tracks] {
+  dict set reserved_positions $position 1
+}
+set pins {}
+set taken {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] eq $layer} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend pins [list $term $pin $box $centre]
+        dict set taken [$box yMin],$centre 1
+      }
+    }
+  }
+}
+set moved 0
+foreach entry $pins {
+  lassign $entry term pin box centre
+  if {![dict exists $reserved_positions $centre]} {
+    continue
+  }
+  set half [expr {([$box xMax] - [$box xMin]) / 2}]
+  set bottom [$box yMin]
+  set top [$box yMax]
+  foreach step {1 -1 2 -2 3 -3 5 -5 6 -6 7 -7} {
+    set x [expr {$centre + $step * $pitch}]
+    if {![dict exists $reserved_positions $x] && ![dict exists $taken $bottom,$x]} {
+      break
+    }
+  }
+  dict unset taken $bottom,$centre
+  dict set taken $bottom,$x 1
+  odb::dbBPin_destroy $pin
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $top
+  $pin setPlacementStatus PLACED
+  incr moved
+}
+puts "floorplan: $moved pins moved off reserved tracks"
+
 write_db $out/2_2_floorplan.odb

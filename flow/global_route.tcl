@@ -12,11 +12,15 @@ rules::pad_cells
 set reports $out/reports
 
 # Capacity
-# A quarter of every layer is kept back for the detailed router's pin access and vias.
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+# Part of every layer is kept back for the detailed router's pin access and vias: a quarter
+# in the partition, less at the top, whose spine is the most crowded region of the design.
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(GRT_ADJUSTMENT)
 
+# At the top, overflow left after the router's iterations is reported and carried into
+# detailed routing, where it shows as violations, rather than stopping the run.
 pin_access
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 30 -verbose {*}$congestion
 
 # Repair
 estimate_parasitics -global_routing
