@@ -51,8 +51,8 @@ scan_out           out   17                  chain outputs
 ================== ===== ======= =========== =================================================
 
 Readys come straight from flops gated by the asynchronously asserted reset of their domain,
-and stay low until every lane has left reset. ``res_valid`` and ``ring_rsp_valid`` are gated
-the same way. In the RTL the scan outputs are tied low; scan insertion stitches them.
+and stay low until every lane has left reset. ``res_valid``, ``ring_rsp_valid`` and ``ring_rsp_error`` are
+gated the same way. In the RTL the scan outputs are tied low; scan insertion stitches them.
 
 Register ring
 =============

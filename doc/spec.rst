@@ -361,3 +361,14 @@ Sizing
 its floor (the smallest depth that sustains 6.0 nonzeros a cycle with 5% margin on the
 testbench's workload), and the first synthesis picks the depth at or above it that comes
 nearest 22,000 placed instances a partition. The figures are in the run records.
+
+The depth stays 20. After the tree and hold repair the partition has 20,973 placed cells,
+near the estimate, and the rate is met.
+
+RTL freeze
+==========
+
+The RTL is frozen. The last change before the freeze gated ``ring_rsp_error`` with the ring
+port enable, as ``ring_rsp_valid`` is, because the four-state reset simulation found it
+unknown when the port opened after a minimum-length ring reset. Any later RTL change needs a
+reason from a report, a review or a failing test, and is recorded with the runs.

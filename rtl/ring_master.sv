@@ -115,17 +115,24 @@ module ring_master (
   wire local_error = !ring_register || ring_req_write;
   wire [31:0] local_rdata = (register_number == REG_ID) ? CLUSTER_ID : {31'd0, core_in_reset};
 
+  // The error flag is gated like the valid, because its synchronous reset reaches it only
+  // a few ring cycles into a minimum-length reset, so the flop can still be unknown when
+  // the port opens.
+  logic response_error;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_rsp_error <= 1'b0;
+      response_error <= 1'b0;
     end else if (answer_now) begin
-      ring_rsp_error <= local_error;
+      response_error <= local_error;
     end else if (finish) begin
-      ring_rsp_error <= bridge_error;
+      response_error <= bridge_error;
     end else if (returned) begin
-      ring_rsp_error <= failed;
+      response_error <= failed;
     end
   end
+
+  assign ring_rsp_error = response_error && ring_port_enable;
 
   always_ff @(posedge ring_clk) begin
     if (answer_now) begin

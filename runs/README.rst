@@ -2,9 +2,10 @@
 Runs
 ====
 
-Each run is ``make all`` unless noted, at the slow corner with ideal clocks (no clock tree
-yet), 5% derates and 33 ps setup uncertainty. Hold, overflow and DRC need a clock tree and
-routing, which no run has reached yet. Area is the die (core for the lane).
+Each run is ``make all`` unless noted, with 5% derates and 33 ps setup uncertainty. The
+placement runs P1 to P6 are at the slow corner with ideal clocks. From L1 on, WNS is setup at
+SS and hold is the worst hold slack at FF, after the stage named. Area is the die (core for
+the lane in P1 to P6).
 
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 run level   stage     commit   WNS ps    TNS ps   hold  ovf  DRC          die um2    instances
@@ -15,9 +16,14 @@ P3  lane    placement 62a3d0c  -111.4    -4,581.6 n/a   n/a  n/a          6,570 
 P4  top     placement 62a3d0c  -94.4     -555.2   n/a   n/a  n/a          72,590     66,348
 P5  lane    placement 4ce91c0  -8.5      -34.1    n/a   n/a  n/a          6,374      19,072
 P6  top     placement 4ce91c0  -7.0      -7.1     n/a   n/a  n/a          72,590     60,161
+L1  lane    sign-off  2f0d72c  +12.7     0.0      +9.5  0    0            6,682      20,973
+T1  top     tree      ffd6358  -130.4    -23,175  -37.6 n/a  n/a          75,873     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
+L1 is sign-off's own figures for function mode (shift mode misses, see r07); its DRC column
+is the router's count, and sign-off's DRC check passed. T1 is the top on L1's views, after
+the tree; its global routing had not converged when it was recorded (r08).
 The top's slack rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -27,6 +33,8 @@ something:
 - ``r04_signoff_bench_build.rst``: the testbench hang under sign-off's build
 - ``r05_placement.rst``: placement of both levels and the three path fixes
 - ``r06_mutants.rst``: mutant survivors and the tests that now catch them
+- ``r07_lane_back_end.rst``: the lane's tree, routing and first full sign-off run
+- ``r08_top_back_end.rst``: the top on the lane's final views, through the tree
 
 The CI run of commit 4ce91c0 (``bash .ci/run`` in a clean clone) passed all ten checks in
 about 18 minutes; sign-off's function checks passed at both levels.
