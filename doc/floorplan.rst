@@ -22,8 +22,7 @@ buffers add about 4% by placement, so for 53% the core is
 
     A = 1.04 x cells / 0.53 + 2 x (16.72 x 42) um2
 
-With the current RTL (2,528 um2 of cells after the scan swap) that gives about 6,360 um2,
-which at 9:7 is 89.4 x 71.3 um. Height steps by 2.16 um, a whole number of rows (0.27 um)
+With the frozen RTL (run L1) that gives 93.74 x 71.28 um, or 6,682 um2, at about 9:7. Height steps by 2.16 um, a whole number of rows (0.27 um)
 and of M4 tracks (0.048 um), so the SRAM pins land on M4 tracks. Width steps by 0.432 um,
 whole sites and M5 tracks. Rows stop 0.54 um short of the top and bottom edges so that the
 outer rails and their vias stay inside the die.
@@ -46,20 +45,24 @@ global placement. The supply pins are the M6 straps.
 Partition results
 -----------------
 
-Figures at placement (after ``repair_design`` and detailed placement, ideal clocks, slow
-corner, 5% derates, 33 ps setup uncertainty), with ``GATHER_QUEUE_DEPTH`` at 16.
+Figures of the final layout of run L1 (``GATHER_QUEUE_DEPTH`` at 20), from sign-off's run
+and the project's figures script.
 
 ========================================= =====================
 item                                      value
 ========================================= =====================
-outline                                   89.42 x 71.28 um
-synthesized cells                         18,299
-placed instances                          19,341
-utilization, specification's measure      54.1%
-utilization, signoff's measure            64.4%
-worst setup slack                         -45 ps
-scan chains                               1,403 and 1,404 flops (core), 60 (ring)
+outline                                   93.74 x 71.28 um (6,682 um2)
+synthesized cells                         17,959
+placed cells                              20,973
+utilization, specification's measure      54.1% placed, 59.2% routed
+utilization, signoff's measure            67.9%
+worst setup slack, function, SS           +12.7 ps
+worst hold slack, function, FF            +9.5 ps
+scan chains                               1,597 and 1,597 flops (core), 60 (ring)
 ========================================= =====================
+
+The routed figure is over the target because the tree and 1,591 hold buffers came after the
+outline was sized. The next pass sizes the outline for them.
 
 Top
 ===
@@ -73,7 +76,7 @@ partitions and m to the die edge, and a spine of s, the top is
     (2m + 4W + 3c) x (2m + 2H + s)
 
 We use c = 5.184 um, m = 4.32 um and s = 38.88 um, which keeps every channel well under the
-specification's 10 um. With the partition above this is 382.1 x 190.1 um, just over 2:1.
+specification's 10 um. With the partition of run L1 this is 399.17 x 190.08 um (75,874 um2, run T1), just over 2:1.
 Partition corners step by 1.728 um, a whole number of sites and of M3 to M7 tracks, so the
 pins of every copy, mirrored or not, stay on the top's tracks.
 
@@ -105,19 +108,19 @@ North and south ports reach the spine on M7 over the partitions, which block M1 
 Top results
 -----------
 
-Figures at placement, as for the partition. The partitions are timed by views of the placed
-partition, and the SRAMs by a typical-only model, so the top's slack is an estimate.
+Figures of run T1, on the partition's views of L1, after the clock tree. The SRAMs have a
+typical-only model, so the slack is an estimate.
 
 ========================================= =====================
 item                                      value
 ========================================= =====================
-outline                                   381.89 x 190.08 um
-synthesized cells, partitions aside       56,519
-placed instances                          65,442 (8 partitions, 6,963 taps, 5,426 repair buffers)
-cell area over free area                  8,738 of 19,583 um2 (45%)
-worst setup slack                         -50 ps (estimate)
-scan chains                               16 core chains of a lane chain and about 480 top flops,
-                                          one ring chain of 115 top flops and the eight lane ring chains
+outline                                   399.17 x 190.08 um (75,874 um2)
+partitions                                93.74 x 71.28 um each
+synthesized cells, partitions aside       50,803
+widest channel                            6.05 um
+worst setup slack, SS                     -130.4 ps
+worst hold slack, FF                      -37.6 ps
+scan chains                               16 core chains of 2,085 or 2,086 flops, one ring chain of 595
 ========================================= =====================
 
 Reserved tracks and padding
