@@ -20,11 +20,37 @@ set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(GRT_ADJUSTMENT)
 # detailed routing, where it shows as violations, rather than stopping the run.
 pin_access
 set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-# The top limits the router's extra iterations (GRT_ITERATIONS): its overflow lies over the
-# partitions, where the global router sees no M7 capacity that the detailed router has, and
-# extra iterations there took minutes each without removing it.
+# The top limits the router's extra iterations (GRT_ITERATIONS): with the partitions read as
+# BLOCKs its overflow lay over them, and extra iterations took minutes each without removing it.
 set iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
+
+# Partitions seen by their obstructions
+# Over an instance of a BLOCK master the global router also takes away M7, though the
+# partitions' abstract blocks only M1 to M6: with them as BLOCKs its M7 resources at the top
+# were 409,976 tracks, and 1,416,976 with the same abstract read as a plain cell, whose
+# obstructions then block M1 to M6 only. The top's
+# partitions are read as plain cells while the router builds its grid, and are BLOCKs again
+# before anything else reads them. The detailed router uses M7 over them in either case.
+set partition_masters {}
+if {[info exists ::env(LANE_VIEWS)]} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getName] eq "spmv_lane" && [$master isBlock]} {
+        lappend partition_masters $master
+      }
+    }
+  }
+  if {[llength $partition_masters] != 1} {
+    error "global_route: expected one spmv_lane BLOCK master, found [llength $partition_masters]"
+  }
+}
+foreach master $partition_masters {
+  $master setType CORE
+}
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations $iterations -verbose {*}$congestion
+foreach master $partition_masters {
+  $master setType BLOCK
+}
 
 # Repair
 estimate_parasitics -global_routing
@@ -36,7 +62,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$congestion
 check_placement -verbose
 
 # Reports
