@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels on the final layouts, then the project's own checks, one verdict a line
+# Sign-off of both levels on the final layouts and the project's own checks, one verdict a line
 set -u
 cd "$(dirname "$0")/.."
 out=build/verdicts
@@ -18,31 +18,56 @@ run() {
   fi
 }
 
-# Sign-off
-# The top's run reads the partition's run, so they go in order. OPEN exits 0, and the
-# verdict line is kept beside the check's own.
-run signoff_lane signoff run signoff/spmv_lane.toml -j "$threads"
-run signoff_cluster signoff run signoff/spmv_cluster.toml -j "$threads"
-grep -h '^SIGNOFF' "$out"/signoff_*.log
-
-# Own checks on the final layouts
+# Sign-off and the own checks run side by side: the top's sign-off run reads the
+# partition's, and flat timing reads both runs' layouts and parasitics, so those three go in
+# order; the other checks read only the final layouts and netlists, and run beside them.
+# A sign-off run passes here only with its own SIGNOFF PASS line: OPEN exits 0 and fails.
 lane=build/spmv_lane
 top=build/spmv_cluster
-run compliance_lane openroad -python -exit flow/compliance.py --db $lane/6_final.odb --rules build/rules/partition.tcl \
-  --level partition --report $lane/reports/compliance.txt
-run compliance_cluster openroad -python -exit flow/compliance.py --db $top/6_final.odb --rules build/rules/top.tcl \
-  --level top --report $top/reports/compliance.txt
-run figures_lane openroad -python -exit flow/figures.py --db $lane/6_final.odb --level partition \
-  --report $lane/reports/figures.txt
-run figures_cluster openroad -python -exit flow/figures.py --db $top/6_final.odb --level top \
-  --partition-db $lane/6_final.odb --report $top/reports/figures.txt
-run scan_lane tests/gate/scan_shift.sh spmv_lane
-run scan_cluster tests/gate/scan_shift.sh spmv_cluster
-run xprop_lane tests/gate/xprop.sh spmv_lane
-run xprop_cluster tests/gate/xprop.sh spmv_cluster
-run flat_timing flow/flat_timing.sh --lane-out build/signoff/spmv_lane --top-out build/signoff/spmv_cluster \
-  --reports build/flat/reports
-run roundtrip tests/unit/roundtrip/run.sh
+
+signoff_level() {
+  local log status
+  log=$(mktemp)
+  signoff run "$@" | tee "$log"
+  grep -q '^SIGNOFF PASS' "$log"
+  status=$?
+  rm -f "$log"
+  return $status
+}
+
+signoff_chain() {
+  run signoff_lane signoff_level signoff/spmv_lane.toml -j "$threads"
+  run signoff_cluster signoff_level signoff/spmv_cluster.toml -j "$threads"
+  run flat_timing flow/flat_timing.sh --lane-out build/signoff/spmv_lane --top-out build/signoff/spmv_cluster \
+    --reports build/flat/reports
+}
+
+own_checks() {
+  run compliance_lane openroad -python -exit flow/compliance.py --db $lane/6_final.odb --rules build/rules/partition.tcl \
+    --level partition --report $lane/reports/compliance.txt
+  run compliance_cluster openroad -python -exit flow/compliance.py --db $top/6_final.odb --rules build/rules/top.tcl \
+    --level top --report $top/reports/compliance.txt
+  run figures_lane openroad -python -exit flow/figures.py --db $lane/6_final.odb --level partition \
+    --report $lane/reports/figures.txt
+  run figures_cluster openroad -python -exit flow/figures.py --db $top/6_final.odb --level top \
+    --partition-db $lane/6_final.odb --report $top/reports/figures.txt
+  run scan_lane tests/gate/scan_shift.sh spmv_lane
+  run scan_cluster tests/gate/scan_shift.sh spmv_cluster
+  run xprop_lane tests/gate/xprop.sh spmv_lane
+  run xprop_cluster tests/gate/xprop.sh spmv_cluster
+  run roundtrip tests/unit/roundtrip/run.sh
+}
+
+signoff_chain &
+own_checks &
+wait
+grep -h '^SIGNOFF' "$out"/signoff_*.log
+
+# A check that left no verdict fails.
+for name in signoff_lane signoff_cluster flat_timing compliance_lane compliance_cluster figures_lane \
+  figures_cluster scan_lane scan_cluster xprop_lane xprop_cluster roundtrip; do
+  [ -f "$out/$name.verdict" ] || echo "FAIL  $name  (no verdict)" | tee "$out/$name.verdict"
+done
 
 passed=$(cat "$out"/*.verdict | grep -c '^PASS')
 failed=$(cat "$out"/*.verdict | grep -c '^FAIL')
