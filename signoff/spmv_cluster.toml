@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after global placement"
 
+# Header bits 63:59 of each half are reserved and ignored (specification, section Formats, Headers).
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[59]", "hdr_data[60]", "hdr_data[61]", "hdr_data[62]", "hdr_data[63]",
+         "hdr_data[123]", "hdr_data[124]", "hdr_data[125]", "hdr_data[126]", "hdr_data[127]"]
+reason = "bits 63:59 of each header are reserved and ignored by the specification"
+
 # Resets
 
 [[crossing]]
