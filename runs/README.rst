@@ -20,6 +20,7 @@ L1  lane    sign-off  2f0d72c  +12.7     0.0      +9.5  0    0            6,682 
 T1  top     tree      ffd6358  -130.4    -23,175  -37.6 n/a  n/a          75,873     n/a
 L2  lane    sign-off  fb2961a  -1.7      -3.6     +7.4  0    0            6,682      21,164
 T2  top     tree      fb2961a  -0.2      -0.2     +5.6  45k  n/a          75,874     n/a
+T3  top     grt       790d22b  -170.7    -22,077  -49.9 11k  19,426       75,874     62,293
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -28,7 +29,11 @@ is the router's count, and sign-off's DRC check passed. T1 is the top on L1's vi
 the tree; its global routing had not converged when it was recorded (r08).
 L2 is sign-off's own figures (function mode; shift mode passes). T2 is the flow's estimate
 after the tree on L2's views, at eight threads; its overflow column is that of the first
-global route, 44,579 gcell-layer overflows, nearly all over the partitions (r11). The top's
+global route, 44,579 gcell-layer overflows, nearly all over the partitions (r11). T3 continues T2 from its tree
+with the partitions read as plain cells while the global router builds its grid; its
+figures are the flow's estimates at the end of global routing (SS setup, FF hold, 10,940
+overflow), and its DRC column is the detailed router's count after its second pass, 19,426
+(r12). The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -43,6 +48,8 @@ something:
 - ``r10_lane_second_pass.rst``: shift-mode constraints, the scan enable's hold and port buffers
 - ``r11_top_spine.rst``: why the top's global routing overflowed, the spine, the pins and the
   clock gates and partitions hung by arrival
+- ``r12_top_routing.rst``: the global router's M7 over the partitions, the top's global and
+  detailed routing (T3)
 
 The CI run of commit 4ce91c0 (``bash .ci/run`` in a clean clone) passed all ten checks in
 about 18 minutes; sign-off's function checks passed at both levels.
