@@ -20,7 +20,7 @@ L1  lane    sign-off  2f0d72c  +12.7     0.0      +9.5  0    0            6,682 
 T1  top     tree      ffd6358  -130.4    -23,175  -37.6 n/a  n/a          75,873     n/a
 L2  lane    sign-off  fb2961a  -1.7      -3.6     +7.4  0    0            6,682      21,164
 T2  top     tree      fb2961a  -0.2      -0.2     +5.6  45k  n/a          75,874     n/a
-T3  top     grt       790d22b  -170.7    -22,077  -49.9 11k  19,426       75,874     62,293
+T3  top     grt       790d22b  -170.7    -22,077  -49.9 11k  3,411        75,874     62,293
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -32,8 +32,8 @@ after the tree on L2's views, at eight threads; its overflow column is that of t
 global route, 44,579 gcell-layer overflows, nearly all over the partitions (r11). T3 continues T2 from its tree
 with the partitions read as plain cells while the global router builds its grid; its
 figures are the flow's estimates at the end of global routing (SS setup, FF hold, 10,940
-overflow), and its DRC column is the detailed router's count after its second pass, 19,426
-(r12). The top's
+overflow), and its DRC column is the detailed router's count after its ninth pass, when the
+run was stopped unconverged (r12). The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 

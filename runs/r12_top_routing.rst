@@ -92,8 +92,32 @@ The detailed router's passes (eight threads, about 20 GB)::
 
     pass 0     53,091 violations    30 minutes
     pass 1     19,426 violations    45 minutes
+    pass 2     17,736 violations    35 minutes
+    pass 3      7,447 violations    27 minutes
+    pass 4      5,381 violations    11 minutes
+    pass 5      4,424 violations    10 minutes
+    pass 6      4,022 violations     9 minutes
+    pass 7      3,623 violations     9 minutes
+    pass 8      3,411 violations    11 minutes
 
 Most violations of pass 1 sit on M2 to M4 (end-of-line keep-out 8,255, shorts 4,042, metal
-spacing 2,479). The partition took 7,437 and 1,313 in the same passes. The run was still in
-its third pass when this record was written, so T3 has no routed database, no GDS and no
-sign-off run of the top.
+spacing 2,479), and so do those of pass 6 (shorts 1,380, end-of-line keep-out 1,667). The
+partition took 7,437, 1,313 and 1,135 in its first three passes and 74 in its fourth. From
+pass 4 on the top loses about a tenth of its violations a pass, at about ten minutes a pass,
+so at that rate the router's 64 passes would not clear them; the run was stopped after pass
+8 for this commit. The router writes its database only at its end, so T3 has no routed
+database, no GDS and no sign-off run of the top, and where the violations lie has not been
+drawn: the next run should write the violation report early (fewer passes) and draw it, as
+the congestion report was drawn.
+
+Timing ECO trial
+================
+
+A first script for a timing round on a routed database (in-session extraction, setup and
+hold repair, detailed placement, the changed cells' nets stripped of their wires, then the
+global and detailed routers) was tried on the lane's routed database in a scratch folder. It
+read 0.0 ps setup at SS and +6.7 ps hold at FF before the repair (the flow's own extraction;
+sign-off reads -1.7 ps on the same layout), added 118 cells and changed 423, and then the
+session ended inside the detailed router without any message in its log while the top's
+router ran beside it. No result came of it and the script is not committed; the routed top
+needs such a round.
