@@ -124,7 +124,7 @@ $(LANE)/3_3_place.odb: $(LANE)/stamps/place.sha
 
 # Back end of either level: clock tree, global and detailed routing, fill, parasitics and GDS.
 # Arguments: level folder, stage environment, constraints, GDS files to merge, LEFs for the
-# GDS writer.
+# GDS writer, detailed-routing script and its own settings.
 define back_end
 $(1)/stamps/cts.sha: $(1)/3_3_place.odb flow/cts.tcl $(3) $(OPENROAD_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2)
@@ -138,11 +138,11 @@ $(1)/stamps/grt.sha: $(1)/4_cts.odb flow/global_route.tcl $(3) $(OPENROAD_COMMON
 $(1)/5_1_grt.odb: $(1)/stamps/grt.sha
 	$$(call openroad,flow/global_route.tcl,$(1)/logs/5_1_grt.log,$(2) INPUT=$(1)/4_cts.odb)
 
-$(1)/stamps/route.sha: $(1)/5_1_grt.odb flow/detail_route.tcl $(OPENROAD_COMMON) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2)
+$(1)/stamps/route.sha: $(1)/5_1_grt.odb $(6) $(OPENROAD_COMMON) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2) $(7)
 
 $(1)/5_2_route.odb: $(1)/stamps/route.sha
-	$$(call openroad,flow/detail_route.tcl,$(1)/logs/5_2_route.log,$(2) INPUT=$(1)/5_1_grt.odb)
+	$$(call openroad,$(6),$(1)/logs/5_2_route.log,$(2) $(7) INPUT=$(1)/5_1_grt.odb)
 
 $(1)/stamps/finish.sha: $(1)/5_2_route.odb flow/finish.tcl $(OPENROAD_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
@@ -168,7 +168,7 @@ KIT_LEFS := $(RULE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef
 LANE_BACK_ENV := $(LANE_ENV) CORNERS="SS FF" HOLD_MARGIN=15 GRT_ADJUSTMENT=0.25 GRT_ALLOW_CONGESTION=0
 TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 HANG_GATES=1 GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=1 GRT_ITERATIONS=3
 
-$(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS)))
+$(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
 
 lane-final: $(LANE)/6_final.gds $(LANE)/views/spmv_lane.lef
 
@@ -264,7 +264,7 @@ $(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
 	$(call openroad,flow/place.tcl,$(TOP)/logs/3_3_place.log,$(TOP_ENV) INPUT=$(TOP)/3_2_spine.odb)
 	head -n 2 $(TOP)/reports/place_timing.txt
 
-$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef))
+$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,DRT_PASSES=10))
 
 cluster-final: $(TOP)/6_final.gds $(TOP)/6_final.spef
 
