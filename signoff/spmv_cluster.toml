@@ -1,6 +1,9 @@
 # Manapouri-SpMV cluster top: implementation settings
 include = "signoff/spmv_cluster.limits.toml"
 design = "designs/spmv_cluster.json"
+# The cluster is about nine times the partition (eight copies flat in the GDS and the gate
+# simulation), so every tool's time-out is taken four times.
+patience = 4
 
 # The partition's views come from its final layout. CI points them at the views of the
 # placed partition instead (-D lane_views=build/spmv_lane/views_placed), and a trial run can
