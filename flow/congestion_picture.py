@@ -7,9 +7,7 @@ Run as: openroad -python -exit flow/congestion_picture.py DATABASE REPORT PNG [P
 import re
 import sys
 
-import odb
-
-from picture import write_png
+from picture import Canvas
 
 BACKGROUND = (255, 255, 255)
 MACRO = (200, 200, 200)
@@ -24,32 +22,15 @@ def main():
         sys.exit(__doc__)
     database, report, png = sys.argv[1:4]
     scale = float(sys.argv[4]) if len(sys.argv) == 5 else 2.0
-    db = odb.dbDatabase.create()
-    odb.read_db(db, database)
-    block = db.getChip().getBlock()
-    units = block.getDbUnitsPerMicron()
-    die = block.getDieArea()
-    width = int(die.xMax() / units * scale) + 1
-    height = int(die.yMax() / units * scale) + 1
-    pixels = bytearray(BACKGROUND * (width * height))
-
-    def fill(x0, y0, x1, y1, colour):
-        for y in range(max(0, int(y0 * scale)), min(height, int(y1 * scale) + 1)):
-            row = (height - 1 - y) * width
-            for x in range(max(0, int(x0 * scale)), min(width, int(x1 * scale) + 1)):
-                pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
-
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock():
-            box = inst.getBBox()
-            fill(box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units, MACRO)
+    canvas = Canvas(database, scale, BACKGROUND)
+    canvas.fill_instances(lambda master: MACRO if master.isBlock() else None)
     with open(report) as text:
         entries = ENTRY.findall(text.read())
     if not entries:
         sys.exit(f"congestion_picture: no congestion entry in {report}")
     for kind, x0, y0, x1, y1 in entries:
-        fill(float(x0), float(y0), float(x1), float(y1), VERTICAL if kind == "Vertical" else HORIZONTAL)
-    write_png(png, width, height, pixels)
+        canvas.fill(float(x0), float(y0), float(x1), float(y1), VERTICAL if kind == "Vertical" else HORIZONTAL)
+    canvas.save(png)
     print(f"congestion_picture: {len(entries)} congested gcells drawn to {png}")
 
 

@@ -31,6 +31,41 @@ def write_png(path, width, height, pixels):
                   + chunk(b"IEND", b""))
 
 
+class Canvas:
+    """A picture of a database's die at a number of pixels a micron, for drawing report
+    entries over it: fill() takes a box in microns, fill_instances() the instances that a
+    test selects, and save() writes the PNG."""
+
+    def __init__(self, database_path, scale, background=(255, 255, 255)):
+        self.database = odb.dbDatabase.create()
+        odb.read_db(self.database, database_path)
+        self.block = self.database.getChip().getBlock()
+        self.units = self.block.getDbUnitsPerMicron()
+        die = self.block.getDieArea()
+        self.scale = scale
+        self.width = int(die.xMax() / self.units * scale) + 1
+        self.height = int(die.yMax() / self.units * scale) + 1
+        self.pixels = bytearray(bytes(background) * (self.width * self.height))
+
+    def fill(self, x0, y0, x1, y1, colour):
+        for y in range(max(0, int(y0 * self.scale)), min(self.height, int(y1 * self.scale) + 1)):
+            row = (self.height - 1 - y) * self.width
+            for x in range(max(0, int(x0 * self.scale)), min(self.width, int(x1 * self.scale) + 1)):
+                self.pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
+
+    def fill_instances(self, colour_of):
+        """Fills each instance's box with colour_of(master), or leaves it when that is None."""
+        for inst in self.block.getInsts():
+            colour = colour_of(inst.getMaster())
+            if colour is not None:
+                box = inst.getBBox()
+                self.fill(box.xMin() / self.units, box.yMin() / self.units,
+                          box.xMax() / self.units, box.yMax() / self.units, colour)
+
+    def save(self, path):
+        write_png(path, self.width, self.height, self.pixels)
+
+
 def main():
     database_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
     database = odb.dbDatabase.create()

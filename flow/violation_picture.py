@@ -12,9 +12,7 @@ import collections
 import re
 import sys
 
-import odb
-
-from picture import write_png
+from picture import Canvas
 
 BACKGROUND = (255, 255, 255)
 MACRO = (170, 170, 170)
@@ -42,27 +40,9 @@ def main():
     if not entries:
         sys.exit(f"violation_picture: no violation in {report}")
 
-    db = odb.dbDatabase.create()
-    odb.read_db(db, database)
-    block = db.getChip().getBlock()
-    units = block.getDbUnitsPerMicron()
-    die = block.getDieArea()
-    width = int(die.xMax() / units * scale) + 1
-    height = int(die.yMax() / units * scale) + 1
-    pixels = bytearray(BACKGROUND * (width * height))
-
-    def fill(x0, y0, x1, y1, colour):
-        for y in range(max(0, int(y0 * scale)), min(height, int(y1 * scale) + 1)):
-            row = (height - 1 - y) * width
-            for x in range(max(0, int(x0 * scale)), min(width, int(x1 * scale) + 1)):
-                pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
-
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        box = inst.getBBox()
-        colour = MACRO if master.isBlock() else CELL
-        if master.isBlock() or master.getType() == "CORE":
-            fill(box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units, colour)
+    canvas = Canvas(database, scale, BACKGROUND)
+    canvas.fill_instances(lambda master: MACRO if master.isBlock()
+                          else CELL if master.getType() == "CORE" else None)
 
     half = 1.5 / scale
     by_layer = collections.Counter()
@@ -71,11 +51,11 @@ def main():
     for kind, x0, y0, x1, y1, layer in entries:
         x = (float(x0) + float(x1)) / 2
         y = (float(y0) + float(y1)) / 2
-        fill(x - half, y - half, x + half, y + half, COLOURS.get(layer, UPPER))
+        canvas.fill(x - half, y - half, x + half, y + half, COLOURS.get(layer, UPPER))
         by_layer[layer] += 1
         by_type[kind.strip()] += 1
         by_column[int(x // COLUMN_UM)] += 1
-    write_png(png, width, height, pixels)
+    canvas.save(png)
 
     print(f"violation_picture: {len(entries)} violations drawn to {png}")
     print("by layer: " + ", ".join(f"{name} {count}" for name, count in sorted(by_layer.items())))
