@@ -21,6 +21,7 @@ T1  top     tree      ffd6358  -130.4    -23,175  -37.6 n/a  n/a          75,873
 L2  lane    sign-off  fb2961a  -1.7      -3.6     +7.4  0    0            6,682      21,164
 T2  top     tree      fb2961a  -0.2      -0.2     +5.6  45k  n/a          75,874     n/a
 T3  top     grt       790d22b  -170.7    -22,077  -49.9 11k  3,411        75,874     62,293
+T4  top     sign-off  92a54f8  -168.3    -59,340  -22.9 11k  2,094        75,874     146,151
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -33,7 +34,11 @@ global route, 44,579 gcell-layer overflows, nearly all over the partitions (r11)
 with the partitions read as plain cells while the global router builds its grid; its
 figures are the flow's estimates at the end of global routing (SS setup, FF hold, 10,940
 overflow), and its DRC column is the detailed router's count after its ninth pass, when the
-run was stopped unconverged (r12). The top's
+run was stopped unconverged (r12). T4 continues T3 from its global-route database with the
+detailed router ended after its pass 10, then fill, GDS and sign-off: its figures are
+sign-off's (function mode; shift mode misses -3.57 ns on a reset-to-output path), its DRC
+column the router's count, its overflow T3's, and its instances include 82,465 fill and
+decap cells (r13). The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -50,6 +55,8 @@ something:
   clock gates and partitions hung by arrival
 - ``r12_top_routing.rst``: the global router's M7 over the partitions, the top's global and
   detailed routing (T3)
+- ``r13_top_first_layout.rst``: the top's detailed routing, where its violations lie, its
+  GDS, ``make signoff`` and the top's first full sign-off run (T4)
 
 The CI run of commit 4ce91c0 (``bash .ci/run`` in a clean clone) passed all ten checks in
 about 18 minutes; sign-off's function checks passed at both levels.
