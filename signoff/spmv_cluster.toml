@@ -35,12 +35,16 @@ gds = "build/spmv_lane/6_final.gds"
 lib = { slow = "$lane_views/spmv_lane_ss.lib", typical = "$lane_views/spmv_lane_tt.lib", fast = "$lane_views/spmv_lane_ff.lib" }
 
 # Scan is inserted on the placed database. Function holds the scan enable and the reset
-# bypass low.
+# bypass low. The ring scan chain enters each partition at scan_in[2]: the RTL ties every
+# copy's to the top's scan_in[16], and the stitcher chains the copies one after another, so
+# those pins are held too. In each partition's final netlist scan_in[2] reaches only the SI
+# pin of the ring chain's first flop, through buffers; the chain is tested by the scan shift
+# simulation.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_lane*/scan_in[2]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after global placement"
+reason = "scan flops are swapped in and stitched after global placement, and the ring chain is stitched through the partitions' scan_in[2]"
 
 # Header bits 63:59 of each half are reserved and ignored (specification, section Formats, Headers).
 [[allow]]
