@@ -372,3 +372,14 @@ The RTL is frozen. The last change before the freeze gated ``ring_rsp_error`` wi
 port enable, as ``ring_rsp_valid`` is, because the four-state reset simulation found it
 unknown when the port opened after a minimum-length ring reset. Any later RTL change needs a
 reason from a report, a review or a failing test, and is recorded with the runs.
+
+Changes after the freeze:
+
+- The units' assertions (simulation only; synthesis does not read them) start checking once
+  reset has been high for three cycles in a row. Sign-off's gate-level simulation of the
+  top, with the partitions as RTL, failed from every random start state: for the first two
+  cycles the units see power-up values of the reset controller's two-stage reset pipeline,
+  and an assertion fired on state that was not yet reset. The assertion blocks and their
+  guard are left out of synthesis; synthesis of the changed RTL still gives other netlists
+  (the partition 17,906 cells against 17,959), so layouts built before the change are not
+  those that ``make`` now builds.

@@ -204,12 +204,30 @@ module carry_accum
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once reset has been high for three cycles in a
+  // row. For the first two cycles after power-up the units see power-up values of the
+  // reset controller's two-stage reset pipeline, and their state is not yet reset.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst && read) begin
+    if (!rst) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (rst && reset_cycles == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && read) begin
       assert (!(update_valid_pipe[0] && update_tag_pipe[0] == read_tag));
       assert (!(update_valid_pipe[1] && update_tag_pipe[1] == read_tag));
       assert (read_written == 2'd0 || landed_tag[read_tag[0]] == read_tag);
     end
   end
+`endif
 
 endmodule

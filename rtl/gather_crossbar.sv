@@ -247,9 +247,26 @@ module gather_crossbar
     ret_data <= return_data;
   end
 
-  // A lane's two requests name different banks, and each bank grants at most once
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once reset has been high for three cycles in a
+  // row. For the first two cycles after power-up the units see power-up values of the
+  // reset controller's two-stage reset pipeline, and their state is not yet reset.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (rst && reset_cycles == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // A lane's two requests name different banks, and each bank grants at most once
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       for (int k = 0; k < LANES; k++) begin
         assert (!(request_valid[2 * k] && request_valid[2 * k + 1]
                   && request_bank[2 * k] == request_bank[2 * k + 1]));
@@ -259,5 +276,6 @@ module gather_crossbar
       end
     end
   end
+`endif
 
 endmodule

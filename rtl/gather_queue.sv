@@ -396,9 +396,26 @@ module gather_queue
 
   assign stalled = !queue_empty && state[head_ptr] == RETURNED && !retire_beat;
 
-  // Protocol checks
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once reset has been high for three cycles in a
+  // row. For the first two cycles after power-up the units see power-up values of the
+  // reset controller's two-stage reset pipeline, and their state is not yet reset.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (rst && reset_cycles == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       for (int e = 0; e < DEPTH; e++) begin
         if (insert_hit[e]) begin
           assert (state[e] == RETURNED);
@@ -413,5 +430,6 @@ module gather_queue
       assert (!(ret_valid[0] && ret_valid[1] && ret_entry[E-1:0] == ret_entry[2*E-1:E]));
     end
   end
+`endif
 
 endmodule

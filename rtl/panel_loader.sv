@@ -69,11 +69,29 @@ module panel_loader
     load_parity <= panel_parity;
   end
 
-  // A panel retires only after its load has gone out
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once reset has been high for three cycles in a
+  // row. For the first two cycles after power-up the units see power-up values of the
+  // reset controller's two-stage reset pipeline, and their state is not yet reset.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (rst && reset_cycles == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // A panel retires only after its load has gone out
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(retire_panel && loads_ahead == 2'd0));
     end
   end
+`endif
 
 endmodule

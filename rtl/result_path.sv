@@ -79,12 +79,30 @@ module result_path
     end
   end
 
-  // A row id is queued before any beat of its row, and credits bound the results
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once reset has been high for three cycles in a
+  // row. For the first two cycles after power-up the units see power-up values of the
+  // reset controller's two-stage reset pipeline, and their state is not yet reset.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (rst && reset_cycles == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // A row id is queued before any beat of its row, and credits bound the results
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(load && !rowid_valid));
       assert (!(result_valid && fifo_full));
     end
   end
+`endif
 
 endmodule

@@ -185,14 +185,32 @@ module retire_ctrl
     end
   end
 
-  // Bookkeeping limits
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once reset has been high for three cycles in a
+  // row. For the first two cycles after power-up the units see power-up values of the
+  // reset controller's two-stage reset pipeline, and their state is not yet reset.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (rst && reset_cycles == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Bookkeeping limits
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(insert && beats_queued + COUNT_BITS'(retire_beat) >= COUNT_BITS'(DEPTH)));
       assert (!(panel_end && panels_open == 2'd2));
       assert (!(load_complete && loads_done == 2'd2));
       assert (!(result_sent && credits == CREDIT_BITS'(RESULT_FIFO_DEPTH)));
     end
   end
+`endif
 
 endmodule

@@ -92,11 +92,29 @@ module seg_adder (
   assign chain_out_close_valid = close_valid_pipe[1];
   assign chain_out_close_value = own_close_pipe[1] ? chain_out_open : passed_close_value[1];
 
-  // A beat holds at most one tail
+`ifndef SYNTHESIS
+  // Simulation only: the checks below start once reset has been high for three cycles in a
+  // row. For the first two cycles after power-up the units see power-up values of the
+  // reset controller's two-stage reset pipeline, and their state is not yet reset.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd2) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (rst && reset_cycles == 2'd2) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // A beat holds at most one tail
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!(tail && close_q));
     end
   end
+`endif
 
 endmodule
