@@ -83,9 +83,13 @@ module result_path
   // Simulation only: the checks below start once reset has been high for three cycles in a
   // row. For the first two cycles after power-up the units see power-up values of the
   // reset controller's two-stage reset pipeline, and their state is not yet reset.
-  logic [1:0] reset_cycles = 2'd0;
-  logic       checks_armed = 1'b0;
-  always_ff @(posedge clk) begin
+  logic [1:0] reset_cycles;
+  logic       checks_armed;
+  initial begin
+    reset_cycles = 2'd0;
+    checks_armed = 1'b0;
+  end
+  always @(posedge clk) begin
     if (!rst) begin
       reset_cycles <= 2'd0;
     end else if (reset_cycles != 2'd2) begin
