@@ -139,9 +139,12 @@ The top's misses, with their causes as far as they were found in this run:
   ``u_lane1`` at x = 52 um), against the top's 1.5%.
 - equiv and rtl: the ring scan chain enters each partition at ``scan_in[2]``, which the RTL
   ties to the top's ``scan_in[16]`` and the stitched layout chains through the partitions, so
-  8 of 2,456 partition inputs differ. The [[inserted]] table names the top's scan ports only.
-  rtl then leaves 22 registers of the carry unit undecided, because its random runs need the
-  other differences gone first.
+  8 of 2,456 partition inputs differed; rtl then left 22 registers of the carry unit
+  undecided, because its random runs need the other differences gone first. In each
+  partition's final netlist ``scan_in[2]`` reaches only the SI pin of the ring chain's first
+  flop, through buffers, so the inserted-logic table now holds those pins low with
+  ``scan_en``; runs of equiv and rtl alone on a copy of the configuration then passed (6 of
+  6 items each), and the configuration was changed to match.
 - gatesim: see below.
 - levels: the lane's own run is OPEN.
 
@@ -158,26 +161,44 @@ partitions see power-up values of that reset and of their own state, and their a
 which check whenever reset is low, fire. The lane's own sign-off run does not show this,
 because there the partition is a gate netlist without assertions.
 
-A trial in a scratch checkout (not committed) armed each unit's assertions only after its
-reset had been seen high once: two of the three random starts then passed, and the third
-failed at 3 ns, since the pipelined reset can carry a high power-up bit ahead of the real
-reset. A sturdier check needs the reset to have been high for the pipeline's length. The
-change was not committed: synthesis of the guarded RTL did not give a byte-identical netlist
-at either level (tried in a scratch folder), so it would have rebuilt both layouts.
+Two trials in a scratch checkout then ran sign-off's gatesim alone on T4's netlists with
+guarded assertions. Arming each unit's assertions once reset had been seen high once left
+two of the three random starts passing; the third failed at 3 ns, since the two-stage
+pipeline can carry a high power-up bit ahead of the real reset. Arming them once reset has
+been high for three cycles in a row passed all 24 items. That change is now in the RTL: each
+unit's assertion block and its guard sit outside synthesis (``ifndef SYNTHESIS``), and the
+design's logic is not touched. It is the one RTL change after the freeze (specification,
+section RTL freeze). Synthesis of the changed RTL nonetheless gives other netlists (the
+partition 17,906 cells against 17,959; why the ignored assertions changed the netlist was
+not analysed), so the L2 and T4 layouts predate it
+and ``make`` now rebuilds both levels.
 
-Second sign-off run of the top, with ``--record``
-------------------------------------------------
+Sign-off runs after ``make signoff``
+-----------------------------------
 
-With the misses listed and ``runs/signoff.csv`` given the top's figures, the top's full run
-was repeated on the same layout (``signoff run signoff/spmv_cluster.toml -j 12 --record``,
-at commit 312acb8 with this record's ``signoff/pending``)::
+All on T4's layout, in order:
 
-    SIGNOFF OPEN spmv_cluster (not signed off): 18 passed; open: gatesim, equiv, rtl, routing,
-      ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna,
-      rebuilt, faults, record
+- With every miss listed and ``runs/signoff.csv`` still without the top, the top's full run
+  was repeated with ``--record`` (``-j 12``, commit 312acb8 with this record's pending rows)::
 
-Its figures are those of the first run (setup -3.5728 ns, the shift-mode output path; hold
--22.9 ps; 145.8 mW), and they are the top's rows in ``runs/signoff.csv``.
+      SIGNOFF OPEN spmv_cluster (not signed off): 18 passed; open: gatesim, equiv, rtl, routing,
+        ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna,
+        rebuilt, faults, record
+
+  Its figures (setup -3.5728 ns, the shift-mode output path; hold -22.9 ps; 145.8 mW) went
+  into ``runs/signoff.csv``.
+- A run after the change to the inserted-logic table (commit 1250a5f) and a lane run at
+  commit cbd4948 were stopped part-way, because the RTL changed under them (the assertion
+  guard, then its lint fix); they gave no verdict.
+- The lane at commit a04cdee (``-j 7``): OPEN, 27 passed, open: slack (-1.7 ps), as before.
+- The top at commit a04cdee with ``--record`` (``-j 14``)::
+
+      SIGNOFF OPEN spmv_cluster (not signed off): 21 passed; open: routing, ir, drc, lvs, slack,
+        clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+  equiv (6 of 6), rtl (6 of 6) and gatesim (24 of 24) now pass; the open items are those of
+  the first run with the same figures, and ``runs/signoff.csv`` kept the same rows. This is
+  the top's standing sign-off result.
 
 Own checks on the top's final layout
 ====================================
