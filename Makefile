@@ -176,7 +176,10 @@ PYTHON_EXE ?= python3
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS := $(RULE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef
 LANE_BACK_ENV := $(LANE_ENV) CORNERS="SS FF" HOLD_MARGIN=15 GRT_ADJUSTMENT=0.25 GRT_ALLOW_CONGESTION=0
-TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 HANG_GATES=1 GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=0 GRT_ITERATIONS=10
+# From the clock tree on, the top's estimates take the wire resistance and capacitance that
+# extraction gives its wires (flow/common.tcl, source_wire_rc): 1.33 and 1.05 times the kit's.
+TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 HANG_GATES=1 GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=0 GRT_ITERATIONS=10 \
+  RC_R_SCALE=1.33 RC_C_SCALE=1.05
 
 $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
 

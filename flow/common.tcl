@@ -68,5 +68,47 @@ proc read_constraints {} {
   foreach clock {core_clk ring_clk} {
     set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_en] -add_delay
   }
-  source $platform/setRC.tcl
+  source_wire_rc
+}
+
+# The kit's wire resistance and capacitance for the estimates, scaled by RC_R_SCALE and
+# RC_C_SCALE when a level sets them. At the top, the delays of the same wires read 1.39 times
+# (median, 36 nets on the worst paths) the global-route estimate after extraction, and their
+# load 1.05 times (run T6, 5_1_grt against the routed database's extraction); the estimate
+# then read +4.9 ps and extraction -65.7 ps. Scaling the estimate's resistance and capacitance
+# lets the clock-tree and global-route repairs see the delays that extraction will give.
+proc source_wire_rc {} {
+  global platform
+  set scale(-resistance) [expr {[info exists ::env(RC_R_SCALE)] ? $::env(RC_R_SCALE) : 1.0}]
+  set scale(-capacitance) [expr {[info exists ::env(RC_C_SCALE)] ? $::env(RC_C_SCALE) : 1.0}]
+  if {$scale(-resistance) == 1.0 && $scale(-capacitance) == 1.0} {
+    source $platform/setRC.tcl
+    return
+  }
+  foreach command {set_layer_rc set_wire_rc} {
+    rename ::$command ::kit_$command
+    proc ::$command {args} [format {
+      array set scale {%s}
+      set scaled {}
+      for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        lappend scaled $word
+        if {[info exists scale($word)]} {
+          incr i
+          lappend scaled [expr {[lindex $args $i] * $scale($word)}]
+        }
+      }
+      kit_%s {*}$scaled
+    } [array get scale] $command]
+  }
+  set failed [catch {source $platform/setRC.tcl} message options]
+  foreach command {set_layer_rc set_wire_rc} {
+    rename ::$command {}
+    rename ::kit_$command ::$command
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+  puts [format "wire RC: the kit's resistance times %.2f, capacitance times %.2f" \
+    $scale(-resistance) $scale(-capacitance)]
 }
