@@ -125,7 +125,7 @@ $(LANE)/3_3_place.odb: $(LANE)/stamps/place.sha
 # Back end of either level: clock tree, global and detailed routing, the timing ECO, fill,
 # parasitics and GDS.
 # Arguments: level folder, stage environment, constraints, GDS files to merge, LEFs for the
-# GDS writer, detailed-routing script and its own settings.
+# GDS writer, detailed-routing script and its own settings, and the ECO's own settings.
 define back_end
 $(1)/stamps/cts.sha: $(1)/3_3_place.odb flow/cts.tcl $(3) $(OPENROAD_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2)
@@ -149,10 +149,10 @@ $(1)/5_2_route.odb: $(1)/stamps/route.sha
 # incremental placement (flow/eco.tcl) and routing of what changed (flow/eco_route.tcl),
 # driven by flow/eco.sh.
 $(1)/stamps/eco.sha: $(1)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/edge_pins.tcl $(3) $(OPENROAD_COMMON) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2) $(8)
 
 $(1)/5_3_eco.odb: $(1)/stamps/eco.sha
-	env $(2) INPUT=$(1)/5_2_route.odb bash flow/eco.sh $(1)
+	env $(2) $(8) INPUT=$(1)/5_2_route.odb bash flow/eco.sh $(1)
 
 $(1)/stamps/finish.sha: $(1)/5_3_eco.odb flow/finish.tcl $(OPENROAD_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
@@ -176,10 +176,14 @@ PYTHON_EXE ?= python3
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS := $(RULE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef
 LANE_BACK_ENV := $(LANE_ENV) CORNERS="SS FF" HOLD_MARGIN=15 GRT_ADJUSTMENT=0.25 GRT_ALLOW_CONGESTION=0
-# From the clock tree on, the top's estimates take the wire resistance and capacitance that
-# extraction gives its wires (flow/common.tcl, source_wire_rc): 1.33 and 1.05 times the kit's.
-TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 HANG_GATES=1 GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=0 GRT_ITERATIONS=10 \
-  RC_R_SCALE=1.33 RC_C_SCALE=1.05
+TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 HANG_GATES=1 GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=0 GRT_ITERATIONS=10
+# The top's ECO estimates the nets that it changes with the wire resistance and capacitance
+# that extraction gives the top's data wires (flow/common.tcl, source_wire_rc): 1.33 and 1.05
+# times the kit's. Its repair then reads setup as extraction does. The same scaling in the
+# tree and global-routing stages, where it also reaches the clock nets, whose estimates were
+# within 15 ps of extraction, tripled the hold buffers and lost setup after the incremental
+# route (runs T7 and T8).
+TOP_ECO_ENV := RC_R_SCALE=1.33 RC_C_SCALE=1.05
 
 $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
 
@@ -285,7 +289,7 @@ $(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
 	$(call openroad,flow/place.tcl,$(TOP)/logs/3_3_place.log,$(TOP_ENV) INPUT=$(TOP)/3_2_spine.odb)
 	head -n 2 $(TOP)/reports/place_timing.txt
 
-$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,))
+$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,,$(TOP_ECO_ENV)))
 
 cluster-final: $(TOP)/6_final.gds $(TOP)/6_final.spef
 
