@@ -6,9 +6,9 @@ Every core of the processor places one ``spmv_cluster`` hard macro. Inside it, e
 of the lane partition ``spmv_lane`` stand in two rows of four, and the top's own logic fills
 the spine between the rows. These notes give what the core's floorplan, power grid, clock
 tree, constraints and test program need from us. The partition is signed off in run L3. The
-cluster is not (see Open items), and its top is being rebuilt on a larger floorplan in run T5,
-so every layout figure here names the run that gave it. Runs are listed in the run table of
-the runs folder.
+cluster is not (see Open items). Its figures here come from the top's first final layout,
+run T6 (commit 849cc30, on the partition of run L3), and every layout figure names the run
+that gave it. Runs are listed in the run table of the runs folder.
 
 Outline and placement
 =====================
@@ -18,14 +18,15 @@ item                       figure                                               
 ========================== ============================================================ =======================
 partition outline          97.632 x 75.600 um (7,381 um2)                               run L3, final layout
 partition utilization      52.68% (3,093 um2 of cells over the core less the SRAMs)     run L3, final layout
-cluster outline            414.72 x 207.36 um (85,996 um2)                              run T5, floorplan
-spine and channels         spine 47.52 um, channels 4.32 to 6.048 um                    run T5, floorplan
+cluster outline            414.72 x 207.36 um (85,996 um2)                              run T6, final layout
+spine and channels         spine 47.52 um, channels 4.32 to 6.048 um                    run T6, final layout
 ========================== ============================================================ =======================
 
 The cluster's outline, spine and channels have been fixed by the top's floorplan script since
-commit 7c49dc0. It asks for 5.184 um channels, but every partition corner snaps to a 1.728 um
-step (a whole number of sites and of M3 to M7 tracks), so the channels between the four
-columns come out at 4.32, 6.048 and 4.32 um, and those to the die edges at 4.32 or 5.184 um.
+commit 7c49dc0. It asks for 5.184 um channels, but every partition's west edge snaps to a
+1.728 um step (a whole number of sites and of M3 to M7 tracks), so the channels between the
+four columns come out at 4.32, 6.048 and 4.32 um, and those to the die edges at 4.32 or
+5.184 um.
 
 The macro is meant to be placed R0, and no other orientation has been considered. Its north
 edge faces the vector memory unit, its south edge the vector register file, and its west
@@ -33,11 +34,10 @@ edge the clock and ring sources.
 
 Lane 2c stands in the north row and lane 2c+1 in the south row of column c, counted from the
 west. North copies are placed R0 and south copies MX, so every partition's pin edge faces the
-spine and the segmented chain zig-zags across the spine from west to east. In run T4 the
-columns start at x = 5.184, 103.680, 202.176 and 300.672 um, and the rows at y = 4.32 um
-(south) and 114.48 um (north). These positions are T4's, on its 399.168 x 190.080 um outline
-with a 38.88 um spine, and they will change with the new floorplan. The top's standard cells
-stand only in the spine.
+spine and the segmented chain zig-zags across the spine from west to east. In the final
+layout of run T6 the columns start at x = 5.184, 107.136, 210.816 and 312.768 um, and the
+rows at y = 4.32 um (south) and 127.44 um (north), so the spine runs from y = 79.92 to
+127.44 um. The top's standard cells stand only in the spine.
 
 Pins
 ====
@@ -45,19 +45,26 @@ Pins
 Cluster
 -------
 
-===== ====== =========================================================== =========================
-edge  layer  ports                                                       place in run T4
-===== ====== =========================================================== =========================
-north M7     ``panel_tdata[32i+31:32i]``, over the column of lane i       x = 19.9 to 380.0 um,
-                                                                          64 bits a column
-north M7     ``nz_*``, ``hdr_*``, ``panel_tvalid``, ``panel_tready``,     x = 133.0 to 266.9 um
-             ``panel_tlast``, over the middle two columns
-south M7     ``res_*``, under column 3                                    x = 315.3 to 380.0 um
-west  M6     ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,  y = 75.7 to 114.4 um
-             ``ring_*``, ``scan_*``, within the spine's height
-===== ====== =========================================================== =========================
+===== ====== ======================================================= ==========================
+edge  layer  ports                                                   place in run T6
+===== ====== ======================================================= ==========================
+north M7     ``panel_tdata[32i+31:32i]``, over the column of lane i  x = 20.608 to 395.168 um,
+                                                                     64 bits a column
+north M7     ``hdr_*``, over column 1                                x = 137.600 to 183.968 um
+north M7     ``nz_*``, over columns 1 and 2                          x = 184.704 to 277.152 um
+north M7     ``panel_tvalid``, ``panel_tready``, ``panel_tlast``,    x = 277.632 to 278.176 um
+             over column 2
+south M7     ``res_*``, under column 3                               x = 328.064 to 395.168 um
+west  M6     ``core_clk``, ``ring_clk``                              y = 117.504 to 117.664 um
+west  M6     ``core_rst_n``, ``ring_rst_n``                          y = 111.360 to 112.544 um
+west  M6     ``ring_req_*``                                          y = 101.632 to 125.856 um
+west  M6     ``ring_rsp_*``                                          y = 81.536 to 90.272 um
+west  M6     ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``   y = 80.000 to 127.392 um
+===== ====== ======================================================= ==========================
 
-The positions in this table are from run T4 and will change with the new outline and spine.
+The ranges are read from the pin shapes of run T6's final layout, from the near edge of the
+first pin to the far edge of the last, and columns are counted from the west. Every west pin
+lies within the spine's height (y = 79.92 to 127.44 um).
 
 Over a partition M7 is the only routing layer and nothing runs horizontally, so every north and
 south pin needs a free M7 track of its own straight down to the spine. These 714 pins are fixed
@@ -82,24 +89,24 @@ Power
 The cluster's supply pins are its M9 straps.
 
 ===== ====== ================================================== =====================================
-net   layer  shape                                              position from the west edge (run T4)
+net   layer  shape                                              position from the west edge (run T6)
 ===== ====== ================================================== =====================================
-VSS   M9     1.6 um wide, 0.53 to 189.55 um, 21 straps          x = 4.0 + 19.2k um, k = 0 to 20
-VDD   M9     1.6 um wide, 0.53 to 189.55 um, 21 straps          x = 7.2 + 19.2k um, k = 0 to 20
+VSS   M9     1.6 um wide, 0.53 to 206.83 um, 33 straps          x = 3.2 + 12.8k um, k = 0 to 32
+VDD   M9     1.6 um wide, 0.53 to 206.94 um, 32 straps          x = 6.4 + 12.8k um, k = 0 to 31
 ===== ====== ================================================== =====================================
 
-Below them the cluster draws its own M8 mesh at the same pitch, single-track M7 straps over
-the whole die, M5 and M6 straps in the spine and channels, and rails in the spine (the
-floorplan and power document, section Power, gives the layers). The processor's M8 and M9
-grid must therefore meet the cluster on M9. Its M9 straps over the macro must lie on these
-pins, with the same pitch and offsets, and its M8 must stop at the macro's edge,
-since the cluster's own M8 fills the outline.
+Below them the cluster draws its own M8 mesh at 6.4 um, single-track M7 straps over the
+whole die, M5 and M6 straps in the spine and channels, and rails in the spine (the floorplan
+and power document, section Power, gives the layers). The processor's M8 and M9 grid must
+therefore meet the cluster on M9. Its M9 straps over the macro must lie on these pins, with
+the same pitch and offsets, and its M8 must stop at the macro's edge, since the cluster's own
+M8 fills the outline.
 
-The M9 pins and the grid described here are those of run T4, on its smaller outline. The
-top's power grid script of commit 3bc9cc2 keeps the M9 offsets but sets the M9 pitch to
-12.8 um and the M8 pitch to 6.4 um, and places the M7 strap pairs in every fourth reserved
-period, so the number, pitch and length of the M9 pins given above will change with the next
-final layout.
+The table is read from the final layout of run T6 (commit 849cc30) and holds for its second
+ECO, T6E, which changes no supply shape. The database also has supply pins where the power
+grid generator's rails and straps meet the west and east die edges: M1 and M2 rails (176 VDD
+and 178 VSS shapes), M6 straps (76 each) and M8 straps (64 each). Only M9 is meant as the
+supply connection.
 
 Each partition's supply pins are its M6 straps, 0.032 um wide and across the full width.
 VDD is on the first free track after a reserved one and VSS on the third, every tenth
@@ -109,10 +116,14 @@ cuts from its M7 straps.
 The specification's 3% static drop per rail is split into 1.5% inside a partition and 1.5% in
 the top, because the two drops add. Sign-off feeds the cluster at its M9 pins, so whatever
 the processor's grid drops before them comes on top of these figures. Run L3 measured 0.51%
-(VDD) and 0.50% (VSS) in the partition, and run T4 3.30% (VDD) and 3.45% (VSS) over the
-cluster, which is open.
+(VDD) and 0.50% (VSS) in the partition. The top has no valid sign-off figure on run T6 yet,
+because the sign-off run that read its drop left the partitions' currents out. Our own
+analysis of T6's placed top on the same grid read 1.04% (VDD) and 1.01% (VSS), against the
+top's 1.5% share. Run T4's sign-off read 3.30% (VDD) and 3.45% (VSS) over the cluster, on
+T4's older and weaker grid, and that figure is left here only until T6 has one of its own.
 Sign-off's power on the testbench's workload at TT is 145.8 mW (run T4), 132.8 mW of it in
-the SRAMs' typical-only model, so it is an estimate.
+the SRAMs' typical-only model, so it is an estimate. It is still T4's figure, because T6's
+sign-off run left the partitions out of the power as well.
 
 Reserved tracks
 ===============
@@ -123,17 +134,17 @@ over each partition, empty for the processor's own routes.
 ========== ====== ========== ============================================ ==========================
 level      layer  direction  tracks (reserved: n = 4k)                    reserved tracks
 ========== ====== ========== ============================================ ==========================
-cluster    M7     vertical   x = 0.016 + 0.064n um from the west edge     1,560 (run T4)
+cluster    M7     vertical   x = 0.016 + 0.064n um from the west edge     1,620 (run T6)
 partition  M6     horizontal y = 0.016 + 0.064n um from the pin edge      296 (run L3)
 ========== ====== ========== ============================================ ==========================
 
 Every reserved track carries an obstruction one track wide across the block, and the compliance
-report finds no shape on one (0 of 66,261 M7 shapes in run T4, and 0 of 3,060 M6 shapes in run
-L3). At the top the north and south pins use the middle free track of a period, and the supply
-straps use the other two, in every tenth period in run T4 and in every fourth from commit
-7c49dc0. The cluster's count of reserved tracks is T4's and will grow with the wider outline.
-A partition's tracks count from its pin edge, which faces the spine in both rows, so the
-mirrored south copies keep the same tracks relative to the spine as the north copies.
+report finds no shape on one (0 of 328,988 M7 shapes in run T6, and 0 of 3,060 M6 shapes in
+run L3). At the top the north and south pins use the middle free track of a period, and the
+M7 supply straps use the other two (VDD the first, VSS the third) in every fourth period,
+405 pairs in run T6. A partition's tracks count from its pin edge, which faces the spine in
+both rows, so the mirrored south copies keep the same tracks relative to the spine as the
+north copies.
 
 The abstract writer blocks every layer that a block uses, over the whole block. The hand-off
 abstracts (``make views``) open each reserved track again as a corridor one track wide
@@ -158,27 +169,29 @@ ring_clk   50 MHz (20 ns), asynchronous    10 ns scan clock  ring master, ring n
 The port budgets count from the mean clock arrival at the cluster's own registers. The core's
 tree should therefore treat each clock pin as a sink whose registers lie that far inside the
 macro, and balance the core's registers on the port paths to that mean. The partition's
-figures below are all sign-off's. The cluster's are sign-off's for mean arrival, port
-registers and slew, and the flat timing check's for largest insertion and skew. All are at SS
-unless named.
+figures below are all sign-off's of run L3. The cluster's are from the final layout of run T6
+(commit 849cc30), sign-off's for port registers and slew and the flow's flat timing for
+insertion delay and skew. The flat timing reads both levels' layouts and parasitics in
+OpenSTA. All are at SS unless named.
 
-============================================= ====================== ================================= ==================
-figure                                        partition (run L3)     cluster (run T4)                  limit
-============================================= ====================== ================================= ==================
-``core_clk`` mean register arrival, SS/TT/FF  230 / 164 / 128 ps     455 / 342 / 279 ps
-``ring_clk`` mean register arrival, SS/TT/FF  78 / 56 / 43 ps        291 / 218 / 179 ps
-``core_clk`` largest insertion delay                                 608.1 ps                          595 ps
-``core_clk`` skew                             22.4 ps                195.2 ps, each partition 29.6 ps  80 ps a partition,
-                                                                                                       100 ps the cluster
-``ring_clk`` skew                                                    137.4 ps                          100 ps
-port registers, farthest from the mean        11.4 ps                67.0 ps                           55.6 ps
-clock pin slew at TT                          18.6 ps                123.6 ps                          60 ps
-============================================= ====================== ================================= ==================
+============================================= ===================== ================================ ==================
+figure                                        partition (run L3)    cluster (run T6)                 limit
+============================================= ===================== ================================ ==================
+``core_clk`` mean register arrival, SS/TT/FF  230 / 164 / 128 ps    455 / 342 / 279 ps (run T4)
+``ring_clk`` mean register arrival, SS/TT/FF  78 / 56 / 43 ps       291 / 218 / 179 ps (run T4)
+``core_clk`` largest insertion delay                                606.5 ps                         595 ps
+``core_clk`` skew                             22.4 ps               188.3 ps, 158.4 ps at FF         80 ps a partition,
+                                                                                                     100 ps the cluster
+``ring_clk`` skew                                                   149.2 ps, 105.5 ps at FF         100 ps
+port registers, farthest from the mean        11.4 ps               19.6 ps                          55.6 ps
+clock pin slew at TT                          18.6 ps               43.6 ps, 0 of 7,917 clock pins   60 ps
+                                                                    over the limit
+============================================= ===================== ================================ ==================
 
-The cluster's figures miss their limits in run T4, where the top's tree hangs the partitions'
-clock pins by an estimate of their insertion delay and no timing round has run on the routed
-top (see Open items). T4 was also built on the partition of run L2, whose own tree gave the
-29.6 ps, so every cluster figure in this table will move.
+In run T6 the port registers and the clock pin slew meet their limits, while the insertion
+delay and both skews miss theirs and stay open (see Open items). The cluster's mean arrivals
+have not been updated to T6, so the table keeps those of run T4, which was built on the
+partition of run L2 and on a smaller outline.
 
 Port budgets
 ============
@@ -302,7 +315,7 @@ take the 10 ns scan clock. Shift and capture are both timed at that clock in the
 constraints.
 
 ========= ============================== ========== ====================================================== ===========
-chain     ports                          clock      passes through (from ``scan_in``)                      flops (T4)
+chain     ports                          clock      passes through (from ``scan_in``)                      flops (T6)
 ========= ============================== ========== ====================================================== ===========
 0 to 15   ``scan_in[k]``,                core_clk   core chain k mod 2 of lane k/2 (1,597 flops in L3),    2,084
           ``scan_out[k]``                           then a band of 487 top flops
@@ -312,10 +325,10 @@ chain     ports                          clock      passes through (from ``scan_
 
 The longest chain takes 2,084 shift cycles, 20.8 us at 100 MHz. The reset synchronizers use
 the kit's asynchronous-clear flops and stay off the chains, and the SRAMs are not scanned.
-Chains never mix clocks. The scan shift simulation of run T4 shifted every chain of the final
-netlist correctly, and it has not yet run on L3. The partition's chains in L3 have the same
-lengths as in L2 (1,597, 1,597 and 60 flops), so only the top's band, and with it the flop
-counts of the table, will change with T5's netlist.
+Chains never mix clocks. In run T6 the top's band holds 487 flops on every core chain and
+the top's part of the ring chain 115, the same as in T4, and the partition's chains of L3 hold
+1,597, 1,597 and 60 flops. The scan shift simulation shifted every chain correctly on run L3
+and on the top of run T5 before its ECO. No result of it is recorded for T6's final netlist.
 
 Registers
 =========
@@ -352,25 +365,29 @@ results are not taken the cluster soon stops taking input.
 Open items
 ==========
 
-- The cluster is not signed off. The partition is, in run L3 (SIGNOFF PASS, 28 checks
-  passed), and the top's last sign-off run (T4) is OPEN with 21 checks passed and eight open.
-- The routed top of run T4 keeps 2,094 router violations, 2,075 of them in the spine between
-  x = 140 and 180 um, with 181 DRC markers and 201 LVS shorts there, one group joining VDD
-  and VSS. Its GDS is not fit for integration.
-- No timing round has run on the routed top. Setup misses by 168.3 ps at SS and hold by 22.9
-  ps at FF, and the clock figures above miss their limits.
-- Static drop over the cluster is 3.30% (VDD) and 3.45% (VSS) against the top's 1.5%. The cause
-  has not been analysed.
-- In test mode ``core_rst_n`` reaches ``res_valid`` through the reset bypass and the port
-  gates. That path misses by 3.57 ns at SS in shift mode and is neither constrained nor
-  analysed.
-- Besides the M9 pins, the top's database of run T4 has supply pins where the power grid
-  generator's rails and straps meet the west and east die edges (M1 and M2 in the spine, M6
-  and M8). The partition's flow removes such stubs and the top's does not yet. Only M9 is
-  meant as the supply connection.
+- The cluster is not signed off, because its top is not. The partition is signed off in run
+  L3 (SIGNOFF PASS, 28 checks passed), and its sign-off was repeated on its current layout
+  with the same figures.
+- On the top's final layout of run T6, sign-off's routing (0 violations, 0 shorts, 0 opens),
+  LVS as the kit allows it (traced to the cells' pins, 0 shorts and 0 of 63,643 nets open),
+  DRC (0 judged markers, on 177 of the die's 882 windows) and clock checks pass.
+- Setup misses by 66.0 ps at SS on 130 of 18,225 endpoints, at the row FIFO's clock-gate
+  enables and the crossbar's bank registers. Hold misses by 11.5 ps at FF on one input-port
+  path (``nz_tdata[78]``), and 76 pins are over the 320 ps slew limit at SS (run T6,
+  sign-off). A second ECO on T6's routed database is being judged.
+- The top's static drop on run T6 has no valid sign-off figure yet (see Power).
+- The flow's flat timing of run T6 misses the cluster's skew and insertion delay limits (see
+  Clocks). Its worst setup path, -163.5 ps at SS, runs from ``scan_in[13]`` into the first
+  register of ``u_lane6``'s core chain, over a 58.8 fF net from the port's input buffer with
+  833 ps of slew at the partition pin. The partition's Liberty cannot flag this, because it
+  gives its inputs no maximum transition.
 - The compliance report finds the reserved tracks and the padding clean at both levels, but
-  clock trunk wire off its layers: 44.2 um and 58 vias on M2 to M4 on 31 of 58 trunk nets in
-  the partition (L3), and 549.0 um in the top (T4).
-- Run T4 was built before the one RTL change after the freeze (assertions only) and on the
-  partition of run L2. L3 is built from the frozen RTL. With the top's new outline, its pin
-  positions, chain lengths and the cluster's clock figures above will change.
+  it finds clock trunk wire off its layers, 1,270.8 um and 691 vias on 169 of 228 trunk nets
+  at the top (T6), and 44.2 um and 58 vias on M2 to M4 on 31 of 58 trunk nets in the
+  partition (L3).
+- In function mode the reset ports' maximum delay ends at the reset synchronizers' clear
+  pins, and the clear arcs are not timed.
+- Besides the M9 pins, the top's final layout of run T6 still has supply pins where the power
+  grid generator's rails and straps meet the west and east die edges (see Power). The
+  partition's flow removes such stubs and the top's does not yet. Only M9 is meant as the
+  supply connection.

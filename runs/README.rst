@@ -27,6 +27,10 @@ T5  top     grt       fccedc5  -47.3     -723     -11.1 0    n/a          85,996
 T5  top     route     db90b42  -79.7     -5,731   -23.8 0    5            85,996     163,880
 T6  top     grt       47e0c0e  +4.9      0.0      +10.0 0    n/a          85,996     61,507
 T6  top     route     47e0c0e  -65.7     -5,611   -9.9  0    0            85,996     61,507
+T6  top     sign-off  849cc30  -66.0     -2,272   -11.5 0    0            85,996     164,262
+T7  top     grt       da36efd  -99.9     -1,858   -25.1 0    n/a          85,996     n/a
+T8  top     grt       da36efd  -83.5     -224     +10.0 0    n/a          85,996     n/a
+T6E top     sign-off  da36efd  -37.3     -410     +2.0  0    0            85,996     164,336
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -56,7 +60,14 @@ whole repeater chains removed in stitching, leaf buffers below the FIFO clock ga
 clock wires cut, the denser M8 and M9 meshes and a second setup repair at global routing. Its
 first row is the flow's estimates at the end of global routing; its second is the ECO
 session's extraction of the routed database before repair, with the detailed router's final
-count, and the instances of global routing (no fill yet) (r16). The top's
+count, and the instances of global routing (no fill yet) (r16). T6's sign-off row is sign-off's
+figures on its final layout after its ECO (TNS from the ECO's extraction, DRC the ECO
+router's count); that run left the partitions' power and currents out, since the
+partition's layout had been written again after its own sign-off run. T7 reruns T6's tree
+and global routing, and T8 only its global routing, with the calibrated wire model; their
+rows are the flow's estimates at the end of global routing, and neither was routed. T6E is
+the ECO stage run a second time on T6's routed database, with the calibrated wire model; its
+row is sign-off's figures on its final layout, TNS from the ECO's extraction (r17). The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -81,8 +92,12 @@ something:
   and the global route without overflow (T5)
 - ``r16_eco_and_top_fixes.rst``: the ECO on T5, the causes of T5's flat-timing, clock-slew,
   drop and pin misses, and the top with their fixes (T6)
+- ``r17_top_final_layout.rst``: the top's first final layouts and sign-off runs (T6, T6E),
+  the setup lost between the estimates and extraction, and where the calibrated wire model
+  goes (T7, T8)
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The
 CI run of commit 849cc30 passed all eleven in about 35 minutes, at a lower priority beside
-T6's ECO at twelve threads.
+T6's ECO at twelve threads. The CI run of commit 81cc9a6 passed all eleven in about 26
+minutes, beside T6E's sign-off.
