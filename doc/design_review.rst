@@ -99,13 +99,14 @@ Findings
      - * round-trip unit testbench: exactly nine cycles without conflict, and the SRAM read on
          the edge after the top's grant register
        * sign-off's setup check of both levels, which times this path with all others (open
-         at the top in run T4)
+         at the top in run T6E, by 37.3 ps on the crossbar's bank-6 registers)
    * - R8
      - The G8 retire strobe is a sixth spine crossing that the pipeline table left out.
      - minor
      - Shown in the pipeline table as a register-to-register crossing.
      - * sign-off's setup check of the top and the flat timing check, which time the retire
-         strobe with all other paths (both open in run T4)
+         strobe with all other paths (both open in run T6E, whose worst endpoints are the
+         crossbar's bank registers)
    * - R9
      - A lane that wins both requests in one cycle has one return port.
      - minor
@@ -213,7 +214,7 @@ Findings
      - * ring unit testbench: the nine reset pipelines agree on every edge
        * testbench runs ``ring_reset`` and ``both_reset``
        * sign-off's gate-level simulation from random start states, which passes at both
-         levels (runs L2 and T4)
+         levels (runs L2, L3, T4 and T6E)
    * - C5
      - The specification does not number the sixteen requests that the rotating tie-break
        orders, so no test can predict who wins a tie at a bank.

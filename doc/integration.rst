@@ -6,9 +6,10 @@ Every core of the processor places one ``spmv_cluster`` hard macro. Inside it, e
 of the lane partition ``spmv_lane`` stand in two rows of four, and the top's own logic fills
 the spine between the rows. These notes give what the core's floorplan, power grid, clock
 tree, constraints and test program need from us. The partition is signed off in run L3. The
-cluster is not (see Open items). Its figures here come from the top's first final layout,
-run T6 (commit 849cc30, on the partition of run L3), and every layout figure names the run
-that gave it. Runs are listed in the run table of the runs folder.
+cluster is not (see Open items). Its figures here come from the top's first final layouts,
+run T6 (commit 849cc30, on the partition of run L3) and run T6E (the ECO stage run again on
+T6's routed database, which changes no pin, outline or supply shape), and every layout figure
+names the run that gave it. Runs are listed in the run table of the runs folder.
 
 Outline and placement
 =====================
@@ -116,14 +117,13 @@ cuts from its M7 straps.
 The specification's 3% static drop per rail is split into 1.5% inside a partition and 1.5% in
 the top, because the two drops add. Sign-off feeds the cluster at its M9 pins, so whatever
 the processor's grid drops before them comes on top of these figures. Run L3 measured 0.51%
-(VDD) and 0.50% (VSS) in the partition. The top has no valid sign-off figure on run T6 yet,
-because the sign-off run that read its drop left the partitions' currents out. Our own
-analysis of T6's placed top on the same grid read 1.04% (VDD) and 1.01% (VSS), against the
-top's 1.5% share. Run T4's sign-off read 3.30% (VDD) and 3.45% (VSS) over the cluster, on
-T4's older and weaker grid, and that figure is left here only until T6 has one of its own.
-Sign-off's power on the testbench's workload at TT is 145.8 mW (run T4), 132.8 mW of it in
-the SRAMs' typical-only model, so it is an estimate. It is still T4's figure, because T6's
-sign-off run left the partitions out of the power as well.
+(VDD) and 0.50% (VSS) in the partition. Sign-off of run T6E's final layout (the second ECO
+on T6's routed database, on the same grid) read 1.06% (VDD) and 1.01% (VSS) over the top,
+against the top's 1.5% share, with each partition copy drawing the power of its own sign-off
+run; our own analysis of T6's placed top read 1.04% and 1.01%. Run T4's sign-off read 3.30%
+(VDD) and 3.45% (VSS) on T4's older and weaker grid. Sign-off's power on the testbench's
+workload at TT is 145.5 mW (run T6E, each partition copy at 16.55 mW), most of it in the
+SRAMs' typical-only model (132.8 mW of 145.8 mW in run T4), so it is an estimate.
 
 Reserved tracks
 ===============
@@ -169,29 +169,31 @@ ring_clk   50 MHz (20 ns), asynchronous    10 ns scan clock  ring master, ring n
 The port budgets count from the mean clock arrival at the cluster's own registers. The core's
 tree should therefore treat each clock pin as a sink whose registers lie that far inside the
 macro, and balance the core's registers on the port paths to that mean. The partition's
-figures below are all sign-off's of run L3. The cluster's are from the final layout of run T6
-(commit 849cc30), sign-off's for port registers and slew and the flow's flat timing for
+figures below are all sign-off's of run L3. The cluster's are from the final layout of run
+T6E (scripts of da36efd), sign-off's for port registers, their mean arrival and slew and the
+flow's flat timing for
 insertion delay and skew. The flat timing reads both levels' layouts and parasitics in
 OpenSTA. All are at SS unless named.
 
 ============================================= ===================== ================================ ==================
-figure                                        partition (run L3)    cluster (run T6)                 limit
+figure                                        partition (run L3)    cluster (run T6E)                limit
 ============================================= ===================== ================================ ==================
-``core_clk`` mean register arrival, SS/TT/FF  230 / 164 / 128 ps    455 / 342 / 279 ps (run T4)
-``ring_clk`` mean register arrival, SS/TT/FF  78 / 56 / 43 ps       291 / 218 / 179 ps (run T4)
-``core_clk`` largest insertion delay                                606.5 ps                         595 ps
-``core_clk`` skew                             22.4 ps               188.3 ps, 158.4 ps at FF         80 ps a partition,
+``core_clk`` mean register arrival, SS/TT/FF  230 / 164 / 128 ps    432 / 322 / 261 ps           
+``ring_clk`` mean register arrival, SS/TT/FF  78 / 56 / 43 ps       338 / 254 / 207 ps           
+``core_clk`` largest insertion delay                                607.3 ps                         595 ps
+``core_clk`` skew                             22.4 ps               189.0 ps, 158.9 ps at FF         80 ps a partition,
                                                                                                      100 ps the cluster
-``ring_clk`` skew                                                   149.2 ps, 105.5 ps at FF         100 ps
-port registers, farthest from the mean        11.4 ps               19.6 ps                          55.6 ps
+``ring_clk`` skew                                                   151.4 ps, 105.6 ps at FF         100 ps
+port registers, farthest from the mean        11.4 ps               20.2 ps                          55.6 ps
 clock pin slew at TT                          18.6 ps               43.6 ps, 0 of 7,917 clock pins   60 ps
                                                                     over the limit
 ============================================= ===================== ================================ ==================
 
-In run T6 the port registers and the clock pin slew meet their limits, while the insertion
+In run T6E the port registers and the clock pin slew meet their limits, while the insertion
 delay and both skews miss theirs and stay open (see Open items). The cluster's mean arrivals
-have not been updated to T6, so the table keeps those of run T4, which was built on the
-partition of run L2 and on a smaller outline.
+are sign-off's means over its port registers (1,103 for ``core_clk`` and 90 for
+``ring_clk``). Run T6, before the second ECO, read the same figures within 1 ps, apart from
+its flat skews (188.3 ps and 149.2 ps at SS) and insertion delay (606.5 ps).
 
 Port budgets
 ============
@@ -328,7 +330,7 @@ the kit's asynchronous-clear flops and stay off the chains, and the SRAMs are no
 Chains never mix clocks. In run T6 the top's band holds 487 flops on every core chain and
 the top's part of the ring chain 115, the same as in T4, and the partition's chains of L3 hold
 1,597, 1,597 and 60 flops. The scan shift simulation shifted every chain correctly on run L3
-and on the top of run T5 before its ECO. No result of it is recorded for T6's final netlist.
+and on T6E's final netlist (17 chains, 2,148 cycles).
 
 Registers
 =========
@@ -368,22 +370,22 @@ Open items
 - The cluster is not signed off, because its top is not. The partition is signed off in run
   L3 (SIGNOFF PASS, 28 checks passed), and its sign-off was repeated on its current layout
   with the same figures.
-- On the top's final layout of run T6, sign-off's routing (0 violations, 0 shorts, 0 opens),
-  LVS as the kit allows it (traced to the cells' pins, 0 shorts and 0 of 63,643 nets open),
-  DRC (0 judged markers, on 177 of the die's 882 windows) and clock checks pass.
-- Setup misses by 66.0 ps at SS on 130 of 18,225 endpoints, at the row FIFO's clock-gate
-  enables and the crossbar's bank registers. Hold misses by 11.5 ps at FF on one input-port
-  path (``nz_tdata[78]``), and 76 pins are over the 320 ps slew limit at SS (run T6,
-  sign-off). A second ECO on T6's routed database is being judged.
-- The top's static drop on run T6 has no valid sign-off figure yet (see Power).
-- The flow's flat timing of run T6 misses the cluster's skew and insertion delay limits (see
-  Clocks). Its worst setup path, -163.5 ps at SS, runs from ``scan_in[13]`` into the first
+- On the top's final layouts of runs T6 and T6E, sign-off's routing (0 violations, 0 shorts,
+  0 opens), LVS as the kit allows it (traced to the cells' pins, 0 shorts and 0 nets open),
+  DRC (0 judged markers, on 177 of the die's 882 windows), static drop and clock checks pass.
+- Setup misses by 37.3 ps at SS on 43 of 18,225 endpoints, at the crossbar's bank-6 registers
+  and the row FIFO's clock-gate enables, and 33 pins are over the 320 ps slew limit at SS,
+  worst the input port buffers of ``hdr_data[115]``, ``[117]``, ``[118]`` and ``[109]`` (run
+  T6E, sign-off). Hold meets (+2.0 ps at FF). T6, with one ECO, read -66.0 ps, -11.5 ps and
+  76 pins.
+- The flow's flat timing of run T6E misses the cluster's skew and insertion delay limits (see
+  Clocks). Its worst setup path, -161.8 ps at SS, runs from ``scan_in[13]`` into the first
   register of ``u_lane6``'s core chain, over a 58.8 fF net from the port's input buffer with
   833 ps of slew at the partition pin. The partition's Liberty cannot flag this, because it
   gives its inputs no maximum transition.
 - The compliance report finds the reserved tracks and the padding clean at both levels, but
-  it finds clock trunk wire off its layers, 1,270.8 um and 691 vias on 169 of 228 trunk nets
-  at the top (T6), and 44.2 um and 58 vias on M2 to M4 on 31 of 58 trunk nets in the
+  it finds clock trunk wire off its layers, 1,285.9 um and 700 vias on 169 of 228 trunk nets
+  at the top (T6E), and 44.2 um and 58 vias on M2 to M4 on 31 of 58 trunk nets in the
   partition (L3).
 - In function mode the reset ports' maximum delay ends at the reset synchronizers' clear
   pins, and the clear arcs are not timed.

@@ -1,6 +1,6 @@
-=====================================================================
+=========================================================================
 r17: the top's first final layouts (T6 and T6E), and the ECO's wire model
-=====================================================================
+=========================================================================
 
 This record covers the end of T6's ECO, the first sign-off runs of a final top layout, the
 cause of the setup lost between global routing and extraction, and three runs that tried a
@@ -228,8 +228,10 @@ Views
 
 ``make views`` built the nine hand-off views of both levels from T6's final layout, the
 first time at the top (the top's Liberty in one session a corner). The hand-off constraints'
-sessions read -65.95 ps setup in function mode at SS, as sign-off does. The views of T6E's
-final layout have not been built.
+sessions read -65.95 ps setup in function mode at SS, as sign-off does. They were built
+again from T6E's final layout (checkout of 81cc9a6, with the saved layout given to make),
+whose constraint sessions read -37.29 ps of setup and +26.42 ps of hold in function mode at
+SS, as its sign-off does.
 
 A third ECO
 ===========
