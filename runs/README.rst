@@ -31,6 +31,7 @@ T6  top     sign-off  849cc30  -66.0     -2,272   -11.5 0    0            85,996
 T7  top     grt       da36efd  -99.9     -1,858   -25.1 0    n/a          85,996     n/a
 T8  top     grt       da36efd  -83.5     -224     +10.0 0    n/a          85,996     n/a
 T6E top     sign-off  da36efd  -37.3     -410     +2.0  0    0            85,996     164,336
+T6F top     eco       da36efd  -12.0     -39.9    +5.1  0    0            85,996     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -67,7 +68,9 @@ partition's layout had been written again after its own sign-off run. T7 reruns 
 and global routing, and T8 only its global routing, with the calibrated wire model; their
 rows are the flow's estimates at the end of global routing, and neither was routed. T6E is
 the ECO stage run a second time on T6's routed database, with the calibrated wire model; its
-row is sign-off's figures on its final layout, TNS from the ECO's extraction (r17). The top's
+row is sign-off's figures on its final layout, TNS from the ECO's extraction. T6F runs the
+ECO stage a third time, on T6E's ECO database; its row is the ECO's own extraction, and it
+has no final layout (r17). The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 

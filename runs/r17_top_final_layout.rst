@@ -3,8 +3,8 @@ r17: the top's first final layouts (T6 and T6E), and the ECO's wire model
 =========================================================================
 
 This record covers the end of T6's ECO, the first sign-off runs of a final top layout, the
-cause of the setup lost between global routing and extraction, and three runs that tried a
-calibrated wire model (T7, T8 and T6E). All figures are the flow's own unless sign-off is
+cause of the setup lost between global routing and extraction, and four runs that tried a
+calibrated wire model (T7, T8, T6E and T6F). All figures are the flow's own unless sign-off is
 named.
 
 T6's ECO
@@ -245,14 +245,27 @@ hold buffers::
     eco: 164 kept nets with M1 or M2 wire over a changed cell routed again
     eco: wires put back on 63434 nets, 277 nets to route
 
-T6F_ROUTE
+Its router ran through on the first attempt in 83 minutes (markers after each pass: 3,747,
+585, 434, 91, 24, 17, 17, 0), and the stage's extraction read::
+
+    eco: after SS setup -12.0 ps, tns -39.9 ps, hold 26.4 ps
+    eco: after FF setup 122.8 ps, tns 0.0 ps, hold 5.1 ps
+    eco: after 40 slew and 0 capacitance violators
+
+Eight endpoints miss, worst ``u_crossbar/bank_word[50]`` (-12.0 ps), then a row FIFO gate
+enable (-8.9 ps) and crossbar bank registers. Extraction again read about 15 ps worse than
+the repair's own estimate (+2.7 ps), and the slew violators rose from 33 to 40. T6F has no
+final layout or sign-off run: it ended too late in the session for either, so its figures
+are the flow's only.
 
 Next
 ====
 
 - The crossbar's bank registers and the gap between the ECO's estimate and extraction: the
   scaled model halved the loss (-11.4 ps estimated, -37.3 ps extracted, against +0.7 and
-  -66.0 before), and a further round of the ECO on its own output is the next measure.
+  -66.0 before), and a third round (T6F) read -12.0 ps. The flow runs the ECO stage once;
+  whether it should run it until setup stops improving, and what one scaled round from the
+  main route gives, are not yet measured.
 - The ``hdr_data`` port nets: a buffer at the pin, or the ports over the spine's columns.
 - ``scan_in[13]`` and ``scan_in[14]``: a maximum input transition in the partition's Liberty
   and a wire length limit in the top's repair.
