@@ -148,7 +148,7 @@ $(1)/5_2_route.odb: $(1)/stamps/route.sha
 # Timing ECO on the routed database: repair on extracted parasitics at both corners, then
 # incremental placement (flow/eco.tcl) and routing of what changed (flow/eco_route.tcl),
 # driven by flow/eco.sh.
-$(1)/stamps/eco.sha: $(1)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/edge_pins.tcl $(3) $(OPENROAD_COMMON) FORCE
+$(1)/stamps/eco.sha: $(1)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/edge_pins.tcl flow/port_buffers.tcl $(3) $(OPENROAD_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2) $(8)
 
 $(1)/5_3_eco.odb: $(1)/stamps/eco.sha
@@ -183,7 +183,11 @@ TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 HANG_GATES=1 GRT_ADJUST
 # tree and global-routing stages, where it also reaches the clock nets, whose estimates were
 # within 15 ps of extraction, tripled the hold buffers and lost setup after the incremental
 # route (runs T7 and T8).
-TOP_ECO_ENV := RC_R_SCALE=1.33 RC_C_SCALE=1.05
+# With that model the repair's estimate still read 15 to 26 ps better than extraction after
+# its routing, and repair_design saw under half of extraction's slew violators (runs T6E and
+# T6F), so the top's ECO repairs with margins (flow/eco.tcl). North and south port buffers
+# that placement pulled away from their pins go back to them (flow/port_buffers.tcl).
+TOP_ECO_ENV := RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 PORT_BUFFER_MAX_DX=10
 
 $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
 
@@ -276,7 +280,7 @@ $(TOP)/3_2_scan.odb: $(TOP)/stamps/stitch.sha
 
 # Cells that the global placer left outside the spine move to its edge before legalization,
 # and the west pins move off the spine's M6 straps.
-$(TOP)/stamps/spine.sha: $(TOP)/3_2_scan.odb flow/spine_cells.tcl flow/edge_pins.tcl $(OPENROAD_COMMON) FORCE
+$(TOP)/stamps/spine.sha: $(TOP)/3_2_scan.odb flow/spine_cells.tcl flow/edge_pins.tcl flow/port_buffers.tcl $(OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/3_2_spine.odb: $(TOP)/stamps/spine.sha

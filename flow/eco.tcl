@@ -160,6 +160,15 @@ proc find_changes {} {
   return [list $counts $dirty $cells]
 }
 
+# Port buffers back at their pins
+# At the top (PORT_BUFFER_MAX_DX set), a north or south port buffer that global placement
+# pulled further than that from its pin goes back to the spine's edge at the pin's x (see
+# flow/port_buffers.tcl); the legalizer below places it, and its nets are routed again.
+if {[info exists ::env(PORT_BUFFER_MAX_DX)]} {
+  source flow/port_buffers.tcl
+  port_buffers_to_pins $::env(PORT_BUFFER_MAX_DX)
+}
+
 # Global routes for the repair
 # The resizer estimates the nets that it changes from global routes. The guides that the
 # detailed router saved do not load as complete routes (RSZ-0074 on a 13-pin net of the
@@ -194,15 +203,24 @@ foreach master $partition_masters {
 # Repair
 # The global router drops the timer's parasitics, so the extracted ones are read again, and
 # the resizer is told to estimate only the nets that it changes.
-# Both margins are 5 ps. They cover the reference register of the port budgets, which
-# sign-off picks at the slow corner alone and this session at both corners together (1.7 ps
-# apart in run L2). The earlier stages' hold margin (HOLD_MARGIN) is not used here: on the
+# The setup margin is 5 ps by default and the hold margin 5 ps. They cover the reference
+# register of the port budgets, which sign-off picks at the slow corner alone and this session
+# at both corners together (1.7 ps apart in run L2). The earlier stages' hold margin (HOLD_MARGIN) is not used here: on the
 # routed partition of run L2 it added 243 buffers and changed 725 nets, and the detailed
 # router stopped in its third pass on a scan pin with no access point inside its window
 # (DRT-1231).
 read_parasitics $out/5_3_eco_before.spef
 est::set_parasitics_src global_routing
-repair_design
+# Margins
+# ECO_SETUP_MARGIN (ps, default 5), ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, default 0)
+# let a level whose estimates read better than extraction repair with room. At the top, with
+# the calibrated wire model, the repair's own estimate still read 26 ps (T6E) and 15 ps (T6F)
+# better than extraction after its routing, and repair_design found 30 of the 76 slew
+# violators that extraction showed before it (T6E) and 19 of 33 (T6F).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # The resizer times every net that a move touches on its global route, even a swap that
 # keeps the net's wires, and that estimate read 8 ps better than extraction after the swap
@@ -212,12 +230,12 @@ repair_design
 proc worst_setup {} {
   return [tcl::mathfunc::min {*}[lmap name $::corners { sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] max] }]]
 }
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {![dict size [lindex [find_changes] 1]]} {
   read_parasitics $out/5_3_eco_before.spef
   puts [format "eco: setup %.1f ps on extracted parasitics after the first round" [worst_setup]]
-  if {[worst_setup] < 5} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+  if {[worst_setup] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
   }
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
@@ -229,7 +247,8 @@ set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [$inst getMaster]} {
+      && [lindex [dict get $cells_before $name] 0] eq [$inst getMaster]
+      && [lindex [dict get $cells_before $name] 1] eq [$inst getLocation]} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }

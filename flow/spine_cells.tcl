@@ -47,6 +47,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "spine_cells: %d cells moved into the spine, the furthest by %.1f um" $moved [expr {$furthest / double($units)}]]
 
+# North and south port buffers back at their pins (flow/port_buffers.tcl), ahead of
+# legalization like the cells above.
+source flow/port_buffers.tcl
+port_buffers_to_pins 10
+
 # West pins off the M6 straps
 # The pin placer of the global placement stage does not see the grid. Moved here, ahead of
 # legalization, the pins keep clear of the straps through routing.

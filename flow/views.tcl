@@ -31,6 +31,38 @@ unset_case_analysis [get_ports scan_en]
 set name [string tolower $corner]
 write_timing_model -library_name spmv_lane_$name -cell_name spmv_lane $views/spmv_lane_$name.lib
 
+# Input slew limit
+# write_timing_model gives the partition's pins no maximum transition, so a top that reads the
+# view neither repairs nor reports slew at the partition's inputs: flat timing of run T6E found
+# scan_in[13] reaching u_lane6 with 833 ps of slew, where the top's repair and sign-off saw
+# nothing. Each input gets the maximum transition that the kit's libraries give every pin by
+# default, read from the kit's library of the same corner.
+set kit_libs [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
+if {[llength $kit_libs] != 1} {
+  utl::error FLW 131 "views: expected one INVBUF RVT library of corner $corner, found [llength $kit_libs]"
+}
+set kit_text [exec gzip -dcf [lindex $kit_libs 0]]
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $kit_text -> max_transition]} {
+  utl::error FLW 132 "views: no default_max_transition in [lindex $kit_libs 0]"
+}
+set channel [open $views/spmv_lane_$name.lib]
+set text [read $channel]
+close $channel
+foreach library [list $kit_text $text] {
+  if {![regexp {time_unit\s*:\s*"1ps"\s*;} $library]} {
+    utl::error FLW 133 "views: the kit's library and the partition's view must both count time in ps"
+  }
+}
+set inputs [regexp -all -line {^\s*direction : input;$} $text]
+set limited [regsub -all -line {^(\s*)direction : input;$} $text "\\0\n\\1max_transition : $max_transition;" text]
+if {$inputs == 0 || $limited != $inputs} {
+  utl::error FLW 134 "views: max_transition added to $limited of $inputs inputs"
+}
+set channel [open $views/spmv_lane_$name.lib w]
+puts -nonewline $channel $text
+close $channel
+puts "views: max_transition $max_transition on $limited inputs of spmv_lane_$name"
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/spmv_lane.lef
   write_verilog $views/spmv_lane.v
