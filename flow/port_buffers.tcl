@@ -1,22 +1,15 @@
-# Top only: the port buffers of the north and south pins back at their pins
-#
-# The floorplan gives each north or south port a buffer of its own in the spine, and keeps the
-# net between pin and buffer from repair. The global placer then pulls some buffers towards
-# their logic: in run T6E the buffers of hdr_data[107] to [121] stood 72 to 77 um east or
-# west of their pins (the median of all 638 north buffers is 0.7 um), so the port's driving
-# cell, which no repair may resize, drove up to 155 um of wire, and the inputs of those
-# buffers were the worst slew at sign-off (456 ps against 320 ps at SS). A buffer further
-# than max_dx from its pin is moved to the spine's edge at the pin's x, and the legalizer
-# then puts it on the nearest free site; the wire from the buffer to its logic is an ordinary
-# net, which repair may buffer and resize.
-#
-# Returns the moved instances.
+# North and south port buffers back at their pins (top only)
+
+# The global placer pulls some port buffers towards their logic (72 to 77 um for hdr_data[107]
+# to [121] in run T6E), and the port's driving cell then drives the whole wire. A buffer
+# further than max_dx from its pin's x is moved to the spine's edge below or above the pin, and
+# the legalizer places it there.
 proc port_buffers_to_pins {max_dx} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
 
-  # The spine is the gap between the floorplan's two hard blockages.
+  # Spine between the two hard blockages
   set edges {}
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {

@@ -32,11 +32,9 @@ set name [string tolower $corner]
 write_timing_model -library_name spmv_lane_$name -cell_name spmv_lane $views/spmv_lane_$name.lib
 
 # Input slew limit
-# write_timing_model gives the partition's pins no maximum transition, so a top that reads the
-# view neither repairs nor reports slew at the partition's inputs: flat timing of run T6E found
-# scan_in[13] reaching u_lane6 with 833 ps of slew, where the top's repair and sign-off saw
-# nothing. Each input gets the maximum transition that the kit's libraries give every pin by
-# default, read from the kit's library of the same corner.
+# write_timing_model leaves the inputs without max_transition, so the top could neither see nor
+# repair slew at partition pins (833 ps at scan_in[13] of u_lane6 in flat timing of run T6E).
+# We give each input the kit's default_max_transition for the same corner.
 set kit_libs [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
 if {[llength $kit_libs] != 1} {
   utl::error FLW 131 "views: expected one INVBUF RVT library of corner $corner, found [llength $kit_libs]"
