@@ -186,8 +186,11 @@ TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 HANG_GATES=1 GRT_ADJUST
 # With that model the repair's estimate still read 15 to 26 ps better than extraction after
 # its routing, and repair_design saw under half of extraction's slew violators (runs T6E and
 # T6F), so the top's ECO repairs with margins (flow/eco.tcl). North and south port buffers
-# that placement pulled away from their pins go back to them (flow/port_buffers.tcl).
-TOP_ECO_ENV := RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 PORT_BUFFER_MAX_DX=10
+# that placement pulled away from their pins go back to them (flow/port_buffers.tcl). With
+# them, the ECO's global route ended with one gcell over by one track after 10 congestion
+# iterations (run T6G), and with 30 it converged.
+TOP_ECO_ENV := RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 PORT_BUFFER_MAX_DX=10 \
+  GRT_ITERATIONS=30
 
 $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
 
