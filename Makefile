@@ -176,7 +176,7 @@ PYTHON_EXE ?= python3
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS := $(RULE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef
 LANE_BACK_ENV := $(LANE_ENV) CORNERS="SS FF" HOLD_MARGIN=15 GRT_ADJUSTMENT=0.25 GRT_ALLOW_CONGESTION=0
-TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 HANG_GATES=1 GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=0 GRT_ITERATIONS=10
+TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 CLOCK_TRUNK=1 GRT_ADJUSTMENT=0.15 GRT_ALLOW_CONGESTION=0 GRT_ITERATIONS=10
 # The top's ECO estimates the nets that it changes with the wire resistance and capacitance
 # that extraction gives the top's data wires (flow/common.tcl, source_wire_rc): 1.33 and 1.05
 # times the kit's. Its repair then reads setup as extraction does. The same scaling in the
@@ -296,7 +296,7 @@ $(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
 	$(call openroad,flow/place.tcl,$(TOP)/logs/3_3_place.log,$(TOP_ENV) INPUT=$(TOP)/3_2_spine.odb)
 	head -n 2 $(TOP)/reports/place_timing.txt
 
-$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,,$(TOP_ECO_ENV)))
+$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl flow/cts_trunk.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,,$(TOP_ECO_ENV)))
 
 cluster-final: $(TOP)/6_final.gds $(TOP)/6_final.spef
 

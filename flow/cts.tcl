@@ -27,9 +27,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Partitions and clock gates at the top (HANG_GATES, flow/cts_hang.tcl)
+# Partitions and clock gates at the top: spine trunks (CLOCK_TRUNK, flow/cts_trunk.tcl) or
+# hung by arrival (HANG_GATES, flow/cts_hang.tcl)
 set partition_pins {}
-set hang [expr {[info exists ::env(HANG_GATES)] && $::env(HANG_GATES)}]
+set spine_trunk [expr {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)}]
+set hang [expr {!$spine_trunk && [info exists ::env(HANG_GATES)] && $::env(HANG_GATES)}]
+if {$spine_trunk} {
+  source flow/cts_trunk.tcl
+  trunk::build
+}
 if {$hang} {
   namespace eval hang {}
   source flow/cts_hang.tcl
@@ -37,8 +43,10 @@ if {$hang} {
 }
 
 # Tree
+# With the spine trunks the builder makes only the register trees below their taps.
+set tap_option [expr {$spine_trunk ? [list -clk_nets $trunk::tap_nets] : {}}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets {*}$tap_option
 
 # Long clock wires at the top
 # The ring clock has few sinks along the whole spine, and its leaves reached reset pipeline
@@ -154,9 +162,13 @@ foreach {pin original} $sram_pins {
   puts [format "cts: [[$pin getInst] getName] clk from $name beside [$leaf getName], %.1f um away" [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Clock gates and partitions at the top, hung by arrival
+# Clock gates and partitions at the top, hung by arrival or balanced on the trunks
 if {$hang} {
   hang::by_arrival
+}
+if {$spine_trunk} {
+  trunk::gate_leaves
+  trunk::balance
 }
 
 # Port budgets follow the tree
