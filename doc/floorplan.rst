@@ -147,6 +147,28 @@ Every cell with five or more signal pins, the clock pin counted, gets one site o
 each side (273 masters over the three threshold voltages). The clock trunk layers are M5-M6
 in a partition and M6-M7 at the top.
 
+Top clock
+=========
+
+Each clock has a trunk along the middle of the spine (``flow/cts_trunk.tcl``). A BUFx16f at
+the west port drives repeaters, no more than 60 um apart, to the spine's middle, where the
+trunk splits west and east and then again to the four column centres. Each column buffer sits
+level with the partitions' clock pins and drives a BUFx12 at each of its two partition pins
+and a register root in the column's middle. The root feeds the taps of the top's register
+trees (two a column for ``core_clk``, one for ``ring_clk``) and one feed for every ten clock
+gates. The tree builder builds only below the taps. Each group (partition pin, tap or gate
+feed) is then padded with BUFx2 delay buffers to the latest one, with each partition counted
+at its pin's arrival plus its view's clock-tree path.
+
+We keep trunk nets under 60 um because a first trunk with 103 um branches became a staircase
+of M6 and M7 jogs around the crossbar's M6 wiring, 63 ps late at the west partitions, once it
+was globally routed. On the global routes of run T9 the estimate reads 57.2 ps of
+``core_clk`` skew over the cluster at SS (31.1 ps at FF) and 496.4 ps of insertion delay,
+against targets of 100 ps and 595 ps. The routed tops so far (T6 to T6F) were clocked by an
+older scheme that hung the partitions and the clock gates on the register tree by arrival
+(``flow/cts_hang.tcl``, still selected by ``HANG_GATES``), which flat timing read at 189 ps
+of skew.
+
 Power
 =====
 
