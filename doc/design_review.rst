@@ -99,13 +99,13 @@ Findings
      - * round-trip unit testbench: exactly nine cycles without conflict, and the SRAM read on
          the edge after the top's grant register
        * sign-off's setup check of both levels, which times this path with all others (open
-         at the top in run T6E, by 37.3 ps on the crossbar's bank-6 registers)
+         at the top in run T6F, by 12.0 ps on the crossbar's bank registers)
    * - R8
      - The G8 retire strobe is a sixth spine crossing that the pipeline table left out.
      - minor
      - Shown in the pipeline table as a register-to-register crossing.
      - * sign-off's setup check of the top and the flat timing check, which time the retire
-         strobe with all other paths (both open in run T6E, whose worst endpoints are the
+         strobe with all other paths (both open in run T6F, whose worst endpoints are the
          crossbar's bank registers)
    * - R9
      - A lane that wins both requests in one cycle has one return port.

@@ -377,12 +377,15 @@ Open items
   and the row FIFO's clock-gate enables, and 33 pins are over the 320 ps slew limit at SS,
   worst the input port buffers of ``hdr_data[115]``, ``[117]``, ``[118]`` and ``[109]`` (run
   T6E, sign-off). Hold meets (+2.0 ps at FF). T6, with one ECO, read -66.0 ps, -11.5 ps and
-  76 pins.
+  76 pins. A third ECO round, T6F, reads -12.0 ps on 10 endpoints, +3.0 ps of hold and 40
+  slew pins at sign-off; its views have not been built, so the views and figures described
+  here remain T6E's.
 - The flow's flat timing of run T6E misses the cluster's skew and insertion delay limits (see
   Clocks). Its worst setup path, -161.8 ps at SS, runs from ``scan_in[13]`` into the first
   register of ``u_lane6``'s core chain, over a 58.8 fF net from the port's input buffer with
-  833 ps of slew at the partition pin. The partition's Liberty cannot flag this, because it
-  gives its inputs no maximum transition.
+  833 ps of slew at the partition pin. The partition's Liberty views described here give its
+  inputs no maximum transition, so they cannot flag this. From commit af3c689 the views give
+  every input the kit's 320 ps limit, and the top's repair then buffers such nets.
 - The compliance report finds the reserved tracks and the padding clean at both levels, but
   it finds clock trunk wire off its layers, 1,285.9 um and 700 vias on 169 of 228 trunk nets
   at the top (T6E), and 44.2 um and 58 vias on M2 to M4 on 31 of 58 trunk nets in the

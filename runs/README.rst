@@ -31,7 +31,9 @@ T6  top     sign-off  849cc30  -66.0     -2,272   -11.5 0    0            85,996
 T7  top     grt       da36efd  -99.9     -1,858   -25.1 0    n/a          85,996     n/a
 T8  top     grt       da36efd  -83.5     -224     +10.0 0    n/a          85,996     n/a
 T6E top     sign-off  da36efd  -37.3     -410     +2.0  0    0            85,996     164,336
-T6F top     eco       da36efd  -12.0     -39.9    +5.1  0    0            85,996     n/a
+T6F top     sign-off  da36efd  -12.0     -48      +3.0  0    0            85,996     164,385
+T6T top     grt       663f272  -35.2     -90.2    +10.0 0    n/a          85,996     n/a
+T9  top     grt       663f272  -13.2     -13.2    +10.0 0    n/a          85,996     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -69,8 +71,12 @@ and global routing, and T8 only its global routing, with the calibrated wire mod
 rows are the flow's estimates at the end of global routing, and neither was routed. T6E is
 the ECO stage run a second time on T6's routed database, with the calibrated wire model; its
 row is sign-off's figures on its final layout, TNS from the ECO's extraction. T6F runs the
-ECO stage a third time, on T6E's ECO database; its row is the ECO's own extraction, and it
-has no final layout (r17). The top's
+ECO stage a third time, on T6E's ECO database; its row is sign-off's figures on its final
+layout (r17, r18). T6T is T6's placement with the spine clock trunk, through the tree and
+global-routing stages at three and four threads, and T9 a new top from synthesis to global
+routing at 663f272 (partition views with the input slew limit, port buffers back at their
+pins and the spine trunk); both rows are the flow's estimates at the end of global routing,
+and neither was routed (r18). The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -98,6 +104,8 @@ something:
 - ``r17_top_final_layout.rst``: the top's first final layouts and sign-off runs (T6, T6E),
   the setup lost between the estimates and extraction, and where the calibrated wire model
   goes (T7, T8)
+- ``r18_release_and_fourth_eco.rst``: release 1.0, sign-off of T6F, the fourth ECO round
+  (T6G) and the spine clock trunk (T6T, T9)
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The
