@@ -6,9 +6,9 @@
 #
 # The detailed router can stop with DRT-1231 when a kept wire ends on a pin whose access
 # points all lie outside the router's window (run T5's first ECO, in pass 1). The routing
-# session then starts again from the repaired database, with the nets on that pin's cell
-# freed as well; it does so at most ECO_ROUTE_ATTEMPTS times (default 4), and any other
-# failure ends the stage at once.
+# session then starts again from the repaired database, with the nets of the cells near
+# that pin freed as well (flow/eco_route.tcl); it does so at most ECO_ROUTE_ATTEMPTS times
+# (default 4), and any other failure ends the stage at once.
 set -eo pipefail
 level=$1
 [ -d "$level" ] || { echo "eco.sh: no level folder $level" >&2; exit 1; }
@@ -38,7 +38,7 @@ for attempt in $(seq 1 "$attempts"); do
     echo "eco.sh: the router stopped again at $pin after its nets were freed" >&2
     exit 1
   fi
-  echo "eco: routing attempt $attempt stopped at $pin (DRT-1231); its cell's nets are freed"
+  echo "eco: routing attempt $attempt stopped at $pin (DRT-1231); the nets of the cells near it are freed"
   echo "$pin" >> "$free"
 done
 echo "eco.sh: routing stopped with DRT-1231 in each of $attempts attempts" >&2

@@ -4,8 +4,10 @@
 # FREE_PINS names a file of instance pins (one a line) at which an earlier attempt of this
 # session stopped with DRT-1231 (a pin without an access point inside a router window). The
 # router finds such a pin through a kept wire that ends on it, and each of its access points
-# lies outside that window. Every net on those pins' cells loses its wires here, so that the
-# router's first pass connects it afresh at the access points that it computes now.
+# lies outside that window. Every net on the cells within FREE_RADIUS_UM (default 5 um) of
+# those pins' cells loses its wires here, so that the router's first pass connects it afresh
+# at the access points that it computes now. The release run's ECO stopped twice so, at the
+# SI pins of two row-FIFO registers 1.6 um apart, when only the named cell's nets were freed.
 source flow/common.tcl
 source $::env(RULES)
 read_stage $::env(INPUT)
@@ -20,7 +22,8 @@ if {[info exists ::env(FREE_PINS)] && [file exists $::env(FREE_PINS)]} {
   set stream [open $::env(FREE_PINS)]
   set pins [lsearch -all -inline -not [split [read $stream] "\n"] ""]
   close $stream
-  set freed {}
+  set radius [expr {round(([info exists ::env(FREE_RADIUS_UM)] ? $::env(FREE_RADIUS_UM) : 5) * [$block getDbUnitsPerMicron])}]
+  set windows {}
   foreach pin $pins {
     # Names as the router prints them, which keep the database's escapes
     set slash [string last / $pin]
@@ -28,15 +31,35 @@ if {[info exists ::env(FREE_PINS)] && [file exists $::env(FREE_PINS)]} {
     if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
       utl::error FLW 124 "eco route: no pin $pin in the repaired database"
     }
-    foreach other [$inst getITerms] {
-      set net [$other getNet]
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
+      [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
+  }
+  set freed 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        set near 1
+        break
+      }
+    }
+    if {!$near || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        lappend freed [$net getName]
+        incr freed
       }
     }
   }
-  puts "eco: [llength $freed] nets on the cells of [llength $pins] pins without an access point lose their wires"
+  puts "eco: $freed nets on $cells cells near [llength $pins] pins without an access point lose their wires"
 }
 
 # Nets without wires
