@@ -32,6 +32,7 @@ T7  top     grt       da36efd  -99.9     -1,858   -25.1 0    n/a          85,996
 T8  top     grt       da36efd  -83.5     -224     +10.0 0    n/a          85,996     n/a
 T6E top     sign-off  da36efd  -37.3     -410     +2.0  0    0            85,996     164,336
 T6F top     sign-off  da36efd  -12.0     -48      +3.0  0    0            85,996     164,385
+R1  top     route     6ca01a5  -63.8     -7,386   -13.2 0    0            85,996     n/a
 T6T top     grt       663f272  -35.2     -90.2    +10.0 0    n/a          85,996     n/a
 T9  top     grt       663f272  -13.2     -13.2    +10.0 0    n/a          85,996     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
@@ -72,8 +73,10 @@ rows are the flow's estimates at the end of global routing, and neither was rout
 the ECO stage run a second time on T6's routed database, with the calibrated wire model; its
 row is sign-off's figures on its final layout, TNS from the ECO's extraction. T6F runs the
 ECO stage a third time, on T6E's ECO database; its row is sign-off's figures on its final
-layout (r17, r18). T6T is T6's placement with the spine clock trunk, through the tree and
-global-routing stages at three and four threads, and T9 a new top from synthesis to global
+layout (r17, r18). R1 is release 1.0, one ``make signoff`` from a clean checkout, whose row
+is the ECO session's extraction of the routed top before repair; its ECO routing stopped
+twice on DRT-1231 and it had no sign-off run (r18). T6T is T6's placement with the spine
+clock trunk, through the tree and global-routing stages at three and four threads, and T9 a new top from synthesis to global
 routing at 663f272 (partition views with the input slew limit, port buffers back at their
 pins and the spine trunk); both rows are the flow's estimates at the end of global routing,
 and neither was routed (r18). The top's

@@ -2,7 +2,8 @@
 r18: release 1.0, sign-off of T6F, and the fixes for the next top build
 ===========================================================================
 
-This record covers the release run (one ``make signoff`` from a clean checkout), the final
+This record covers the release run (one ``make signoff`` from a clean checkout, which did not
+finish), the final
 layout and sign-off of T6F (the third ECO round), a fourth ECO round (T6G) with three fixes
 for the slew and setup that T6E and T6F left, and the designed clock trunk of the top, judged
 on T6's placement at the tree stage and at global routing (T6T). Figures are the flow's own
@@ -24,7 +25,20 @@ and views by 04:44, and the top's detailed routing ended with no violation at 06
 
 Its first routing session stopped in pass 2 on DRT-1231 at
 ``u_compaction.u_row_fifo.g_entry[26].value[0]`` (SI), and ``flow/eco.sh`` started the
-second with that register's nets freed. This record was written while that session ran.
+second with that register's nets freed. The second stopped in pass 2 too, at
+``g_entry[19].value[0]`` (SI), a register 1.6 um from the first, whose SI pin a hold buffer
+drives, as the first's does::
+
+    pass                 0        1       2
+    first session        25,576   3,231   stopped at 60% (DRT-1231)
+    second session       25,613   3,255   stopped (DRT-1231)
+    third session        25,634   running when the session landed
+
+Each session took about 50 minutes to reach its stop, so the release did not reach its
+sign-off runs before the session had to land, and it has no verdicts. The retry of
+``flow/eco_route.tcl`` now frees the nets of every cell within 5 um of such a pin (commit
+6c22346): on the release's repaired database that is 697 nets on 589 cells for the first
+stop, and it covers the second register.
 
 Sign-off of T6F
 ===============
