@@ -32,10 +32,10 @@ drives, as the first's does::
     pass                 0        1       2
     first session        25,576   3,231   stopped at 60% (DRT-1231)
     second session       25,613   3,255   stopped (DRT-1231)
-    third session        25,634   running when the session landed
+    third session        25,634   running when this record was written
 
-Each session took about 50 minutes to reach its stop, so the release did not reach its
-sign-off runs before the session had to land, and it has no verdicts. The retry of
+Each session took about 50 minutes to reach its stop, so the release had not reached its
+sign-off runs when this record was written, and it has no verdicts. The retry of
 ``flow/eco_route.tcl`` now frees the nets of every cell within 5 um of such a pin (commit
 6c22346): on the release's repaired database that is 697 nets on 589 cells for the first
 stop, and it covers the second register.
@@ -43,7 +43,7 @@ stop, and it covers the second register.
 Sign-off of T6F
 ===============
 
-T6F is the ECO stage run a third time, on T6E's ECO database (previous session). Its final
+T6F is the ECO stage run a third time, on T6E's ECO database (r17). Its final
 layout (finish, extraction and GDS by make at commit 81cc9a6, four threads) was signed off
 with ``--record`` (four jobs, 90 minutes, of which DRC took 83)::
 
@@ -200,9 +200,9 @@ The skew rows are the estimate described above, on T9's global routes. The long 
 are gone from the worst paths: the placement stage's repair now buffers them. The one
 endpoint that misses is ``hdr_data[107]`` to ``u_compaction.header_data[102]``; the input's
 budget counts from the late arrival of its reference register (481.8 ps with the derate) and
-the capturing register's early arrival is 406.5 ps. T9 was not routed in this session, since
+the capturing register's early arrival is 406.5 ps. T9 has not been routed, since
 two detailed routes of the top do not fit in memory together; its database at global routing
-is kept in the build cache for the next session.
+is kept in the build cache.
 
 The top's surviving mutants
 ===========================
