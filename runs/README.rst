@@ -75,7 +75,7 @@ row is sign-off's figures on its final layout, TNS from the ECO's extraction. T6
 ECO stage a third time, on T6E's ECO database; its row is sign-off's figures on its final
 layout (r17, r18). R1 is release 1.0, one ``make signoff`` from a clean checkout, whose row
 is the ECO session's extraction of the routed top before repair; its ECO routing stopped
-twice on DRT-1231 and it had no sign-off run (r18). T6T is T6's placement with the spine
+three times on DRT-1231 and it had no sign-off run (r18). T6T is T6's placement with the spine
 clock trunk, through the tree and global-routing stages at three and four threads, and T9 a new top from synthesis to global
 routing at 663f272 (partition views with the input slew limit, port buffers back at their
 pins and the spine trunk); both rows are the flow's estimates at the end of global routing,
