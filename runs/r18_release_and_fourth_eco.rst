@@ -34,10 +34,10 @@ drives, as the first's does::
     second session       25,613   3,255   stopped (DRT-1231)
     third session        25,634   3,235   stopped (DRT-1231)
 
-The third stopped at ``g_entry[19].value[3]`` (SI), beside the second, and the fourth and last
-attempt that ``flow/eco.sh`` allows was running when this record was written. Each session
-took about 50 minutes to reach its stop, so the release had not reached its sign-off runs,
-and it has no verdicts. The retry of
+The third stopped at ``g_entry[19].value[3]`` (SI), beside the second. Each session took
+about 50 minutes to reach its stop, and the run was stopped by hand at 09:58 UTC, ten minutes
+into the fourth and last attempt that ``flow/eco.sh`` allows, without sign-off runs or
+verdicts. The retry of
 ``flow/eco_route.tcl`` now frees the nets of every cell within 5 um of such a pin (commit
 6c22346): on the release's repaired database that is 697 nets on 589 cells for the first
 stop, and that window holds the registers of the second and third stops too.
