@@ -35,7 +35,7 @@ drives, as the first's does::
     third session        25,634   3,235   stopped (DRT-1231)
 
 The third stopped at ``g_entry[19].value[3]`` (SI), beside the second. Each session took
-about 50 minutes to reach its stop, and the run was stopped by hand at 09:58 UTC, ten minutes
+about 50 minutes to reach its stop, and the run was stopped by hand at 09:56 UTC, ten minutes
 into the fourth and last attempt that ``flow/eco.sh`` allows, without sign-off runs or
 verdicts. The retry of
 ``flow/eco_route.tcl`` now frees the nets of every cell within 5 um of such a pin (commit
