@@ -7,8 +7,9 @@
 # The detailed router can stop with DRT-1231 when a kept wire ends on a pin whose access
 # points all lie outside the router's window (run T5's first ECO, in pass 1). The routing
 # session then starts again from the repaired database, with the nets of the cells near
-# that pin freed as well (flow/eco_route.tcl); it does so at most ECO_ROUTE_ATTEMPTS times
-# (default 4), and any other failure ends the stage at once.
+# that pin freed as well (flow/eco_route.tcl). Its last attempt of ECO_ROUTE_ATTEMPTS (default
+# 4), or the next one after a stop at a pin already freed, frees every signal net and keeps
+# the guides (FREE_ALL=1), a full detailed route. Any other failure ends the stage at once.
 set -eo pipefail
 level=$1
 [ -d "$level" ] || { echo "eco.sh: no level folder $level" >&2; exit 1; }
@@ -22,9 +23,11 @@ openroad -no_init -exit -log "$logs/5_3_eco.log" flow/eco.tcl > /dev/null \
 grep -h '^eco:' "$logs/5_3_eco.log"
 
 rm -f "$free" "$level/5_3_eco.odb"
+all=0
 for attempt in $(seq 1 "$attempts"); do
   log=$logs/5_3_eco_route_$attempt.log
-  if env INPUT="$level/5_3_eco_repair.odb" FREE_PINS="$free" \
+  [ "$attempt" -lt "$attempts" ] || all=1
+  if env INPUT="$level/5_3_eco_repair.odb" FREE_PINS="$free" FREE_ALL=$all \
        openroad -no_init -exit -log "$log" flow/eco_route.tcl > /dev/null; then
     grep -h '^eco:' "$log"
     exit 0
@@ -34,9 +37,14 @@ for attempt in $(seq 1 "$attempts"); do
     tail -n 30 "$log"
     exit 1
   fi
-  if grep -qxF "$pin" "$free" 2>/dev/null; then
-    echo "eco.sh: the router stopped again at $pin after its nets were freed" >&2
+  if [ "$all" = 1 ]; then
+    echo "eco.sh: the router stopped at $pin with every signal net freed" >&2
     exit 1
+  fi
+  if grep -qxF "$pin" "$free" 2>/dev/null; then
+    echo "eco: routing attempt $attempt stopped again at $pin after its nets were freed; every signal net is freed next"
+    all=1
+    continue
   fi
   echo "eco: routing attempt $attempt stopped at $pin (DRT-1231); the nets of the cells near it are freed"
   echo "$pin" >> "$free"

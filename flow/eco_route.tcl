@@ -8,6 +8,7 @@
 # those pins' cells loses its wires here, so that the router's first pass connects it afresh
 # at the access points that it computes now. The release run's ECO stopped twice so, at the
 # SI pins of two row-FIFO registers 1.6 um apart, when only the named cell's nets were freed.
+# FREE_ALL=1 (flow/eco.sh's last attempt) frees every signal net instead.
 source flow/common.tcl
 source $::env(RULES)
 read_stage $::env(INPUT)
@@ -62,6 +63,20 @@ if {[info exists ::env(FREE_PINS)] && [file exists $::env(FREE_PINS)]} {
   puts "eco: $freed nets on $cells cells near [llength $pins] pins without an access point lose their wires"
 }
 
+# Last attempt (FREE_ALL=1): every signal net loses its wires and keeps its global-routing
+# guides, so that the router connects each pin afresh. It costs a full detailed route but
+# cannot meet a kept wire that ends outside a pin's access points.
+if {[info exists ::env(FREE_ALL)] && $::env(FREE_ALL)} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "eco: last attempt, all $freed routed signal nets lose their wires and keep their guides"
+}
+
 # Nets without wires
 set open 0
 foreach net [$block getNets] {
@@ -78,6 +93,10 @@ foreach net [$block getNets] {
 # 60. Whatever is left is in the report and reaches sign-off.
 if {$open} {
   set passes [list -droute_end_iter [expr {[info exists ::env(ECO_DRT_PASSES)] ? $::env(ECO_DRT_PASSES) : 16}]]
+  if {[info exists ::env(FREE_ALL)] && $::env(FREE_ALL)} {
+    # A full route runs without the cap, like the main route
+    set passes {}
+  }
   set_routing_layers -signal M2-$::env(TOP_LAYER)
   detailed_route -output_drc $reports/eco_drc.rpt {*}$passes -save_guide_updates -verbose 1
   set violations "[drt::detailed_route_num_drvs] router violations"
