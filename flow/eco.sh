@@ -7,16 +7,19 @@
 # The detailed router can stop with DRT-1231 when a kept wire ends on a pin whose access
 # points all lie outside the router's window (run T5's first ECO, in pass 1). The routing
 # session then starts again from the repaired database, with the nets of the cells near
-# that pin freed as well (flow/eco_route.tcl). Its last attempt of ECO_ROUTE_ATTEMPTS (default
-# 4), or the next one after a stop at a pin already freed, frees every signal net and keeps
-# the guides (FREE_ALL=1), a full detailed route. Any other failure ends the stage at once.
+# that pin freed as well (flow/eco_route.tcl). Its last attempt of ECO_ROUTE_ATTEMPTS, or the
+# next one after a stop at a pin already freed, frees every signal net and keeps the guides
+# (FREE_ALL=1), a full detailed route. The default of 2 goes straight to that after the first
+# stop: on the top the stops fall at scattered pins, one a session, and a plain check route of
+# an untouched routed partition stopped so too, so freeing the pins one by one cost about 40
+# minutes a stop (release 1.0). Any other failure ends the stage at once.
 set -eo pipefail
 level=$1
 [ -d "$level" ] || { echo "eco.sh: no level folder $level" >&2; exit 1; }
 logs=$level/logs
 reports=$level/reports
 free=$reports/eco_free_pins.txt
-attempts=${ECO_ROUTE_ATTEMPTS:-4}
+attempts=${ECO_ROUTE_ATTEMPTS:-2}
 
 openroad -no_init -exit -log "$logs/5_3_eco.log" flow/eco.tcl > /dev/null \
   || { tail -n 30 "$logs/5_3_eco.log"; exit 1; }
