@@ -6,9 +6,10 @@ Every core of the processor places one ``spmv_cluster`` hard macro. Inside it, e
 of the lane partition ``spmv_lane`` stand in two rows of four, and the top's own logic fills
 the spine between the rows. These notes give what the core's floorplan, power grid, clock
 tree, constraints and test program need from us. The partition is signed off in run L3. The
-cluster is not (see Open items). Its figures here come from the top's first final layouts,
-run T6 (commit 849cc30, on the partition of run L3) and run T6E (the ECO stage run again on
-T6's routed database, which changes no pin, outline or supply shape), and every layout figure
+cluster is not (see Open items). The views that ``make views`` writes come from release 1.0
+(run R2, commit 9703cf3). Outline, pins and supply figures were first read from the top's
+first final layouts, run T6 (commit 849cc30) and run T6E (the ECO stage run again on T6's
+routed database), and release 1.0 keeps the same outline, pins and grid. Every layout figure
 names the run that gave it. Runs are listed in the run table of the runs folder.
 
 Outline and placement
@@ -169,31 +170,29 @@ ring_clk   50 MHz (20 ns), asynchronous    10 ns scan clock  ring master, ring n
 The port budgets count from the mean clock arrival at the cluster's own registers. The core's
 tree should therefore treat each clock pin as a sink whose registers lie that far inside the
 macro, and balance the core's registers on the port paths to that mean. The partition's
-figures below are all sign-off's of run L3. The cluster's are from the final layout of run
-T6E (scripts of da36efd), sign-off's for port registers, their mean arrival and slew and the
-flow's flat timing for
+figures below are all sign-off's of run L3. The cluster's are from the final layout of
+release 1.0 (run R2, commit 9703cf3), sign-off's for port registers, their mean arrival and
+slew and the flow's flat timing for
 insertion delay and skew. The flat timing reads both levels' layouts and parasitics in
 OpenSTA. All are at SS unless named.
 
 ============================================= ===================== ================================ ==================
-figure                                        partition (run L3)    cluster (run T6E)                limit
+figure                                        partition (run L3)    cluster (run R2)                 limit
 ============================================= ===================== ================================ ==================
-``core_clk`` mean register arrival, SS/TT/FF  230 / 164 / 128 ps    432 / 322 / 261 ps           
-``ring_clk`` mean register arrival, SS/TT/FF  78 / 56 / 43 ps       338 / 254 / 207 ps           
-``core_clk`` largest insertion delay                                607.3 ps                         595 ps
-``core_clk`` skew                             22.4 ps               189.0 ps, 158.9 ps at FF         80 ps a partition,
+``core_clk`` mean register arrival, SS/TT/FF  230 / 164 / 128 ps    463 / 351 / 287 ps
+``ring_clk`` mean register arrival, SS/TT/FF  78 / 56 / 43 ps       398 / 307 / 255 ps
+``core_clk`` largest insertion delay                                521.5 ps                         595 ps
+``core_clk`` skew                             22.4 ps               48.7 ps, 33.7 ps at FF           80 ps a partition,
                                                                                                      100 ps the cluster
-``ring_clk`` skew                                                   151.4 ps, 105.6 ps at FF         100 ps
-port registers, farthest from the mean        11.4 ps               20.2 ps                          55.6 ps
-clock pin slew at TT                          18.6 ps               43.6 ps, 0 of 7,917 clock pins   60 ps
-                                                                    over the limit
+``ring_clk`` skew                                                   33.0 ps                          100 ps
+port registers, farthest from the mean        11.4 ps               24.0 ps                          55.6 ps
+clock pin slew at TT                          18.6 ps               43.6 ps                          60 ps
 ============================================= ===================== ================================ ==================
 
-In run T6E the port registers and the clock pin slew meet their limits, while the insertion
-delay and both skews miss theirs and stay open (see Open items). The cluster's mean arrivals
-are sign-off's means over its port registers (1,103 for ``core_clk`` and 90 for
-``ring_clk``). Run T6, before the second ECO, read the same figures within 1 ps, apart from
-its flat skews (188.3 ps and 149.2 ps at SS) and insertion delay (606.5 ps).
+In release 1.0 every clock figure meets its limit. Its clock is built as trunks along the
+spine, and the earlier tops, clocked by hung rounds, read 189.0 ps of cluster skew and
+607.3 ps of insertion delay (T6E). The cluster's mean arrivals are sign-off's means over its
+port registers.
 
 Port budgets
 ============
@@ -368,28 +367,22 @@ Open items
 ==========
 
 - The cluster is not signed off, because its top is not. The partition is signed off in run
-  L3 (SIGNOFF PASS, 28 checks passed), and its sign-off was repeated on its current layout
-  with the same figures.
-- On the top's final layouts of runs T6 and T6E, sign-off's routing (0 violations, 0 shorts,
-  0 opens), LVS as the kit allows it (traced to the cells' pins, 0 shorts and 0 nets open),
-  DRC (0 judged markers, on 177 of the die's 882 windows), static drop and clock checks pass.
-- Setup misses by 37.3 ps at SS on 43 of 18,225 endpoints, at the crossbar's bank-6 registers
-  and the row FIFO's clock-gate enables, and 33 pins are over the 320 ps slew limit at SS,
-  worst the input port buffers of ``hdr_data[115]``, ``[117]``, ``[118]`` and ``[109]`` (run
-  T6E, sign-off). Hold meets (+2.0 ps at FF). T6, with one ECO, read -66.0 ps, -11.5 ps and
-  76 pins. A third ECO round, T6F, reads -12.0 ps on 10 endpoints, +3.0 ps of hold and 40
-  slew pins at sign-off; its views have not been built, so the views and figures described
-  here remain T6E's.
-- The flow's flat timing of run T6E misses the cluster's skew and insertion delay limits (see
-  Clocks). Its worst setup path, -161.8 ps at SS, runs from ``scan_in[13]`` into the first
-  register of ``u_lane6``'s core chain, over a 58.8 fF net from the port's input buffer with
-  833 ps of slew at the partition pin. The partition's Liberty views described here give its
-  inputs no maximum transition, so they cannot flag this. From commit af3c689 the views give
-  every input the kit's 320 ps limit, and the top's repair then buffers such nets.
+  L3 (SIGNOFF PASS, 28 checks passed) and again in release 1.0 (29 passed).
+- On the top's final layout of release 1.0 (run R2), sign-off's routing, LVS as the kit allows
+  it (traced to the cells' pins), DRC (0 judged markers, on 177 of the die's 882 windows),
+  static drop, power and clock checks pass, 27 checks in all.
+- Setup misses by 43.5 ps at SS on 113 of 18,225 endpoints, at the crossbar's bank registers
+  and the compaction's header registers behind the ``hdr_data`` ports, and hold by 9.9 ps at
+  FF on 40 paths from the ``nz_tdata`` ports (R2, sign-off). 13 pins are over the 320 ps slew
+  limit at SS, worst the partition pin ``u_lane6/scan_in[0]`` (700 ps), at the end of 263 um
+  of spine wire from the west edge's ``scan_in[12]``. The best top for setup, T6F (ECO rounds
+  run by hand), read -12.0 ps, +3.0 ps of hold and 40 slew pins; its views were not built.
+- The flow's flat timing of R2 meets every clock limit (see Clocks) and misses setup by
+  128.3 ps at SS on the same ``scan_in[12]`` net, and hold by 7.2 ps at FF.
 - The compliance report finds the reserved tracks and the padding clean at both levels, but
-  it finds clock trunk wire off its layers, 1,285.9 um and 700 vias on 169 of 228 trunk nets
-  at the top (T6E), and 44.2 um and 58 vias on M2 to M4 on 31 of 58 trunk nets in the
-  partition (L3).
+  it finds clock trunk wire off its layers, 738.5 um and 395 vias on 140 of 268 trunk nets at
+  the top (R2), and 44.2 um and 58 vias on M2 to M4 on 31 of 58 trunk nets in the partition
+  (L3, R2).
 - In function mode the reset ports' maximum delay ends at the reset synchronizers' clear
   pins, and the clear arcs are not timed.
 - Besides the M9 pins, the top's final layout of run T6 still has supply pins where the power

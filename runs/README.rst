@@ -35,6 +35,8 @@ T6F top     sign-off  da36efd  -12.0     -48      +3.0  0    0            85,996
 R1  top     route     6ca01a5  -63.8     -7,386   -13.2 0    0            85,996     n/a
 T6T top     grt       663f272  -35.2     -90.2    +10.0 0    n/a          85,996     n/a
 T9  top     grt       663f272  -13.2     -13.2    +10.0 0    n/a          85,996     n/a
+R2  top     route     9703cf3  -71.8     -11,568  -4.2  0    0            85,996     n/a
+R2  top     eco       9703cf3  -43.5     -1,400   -1.6  0    0            85,996     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -79,7 +81,9 @@ three times on DRT-1231 and it had no sign-off run (r18). T6T is T6's placement 
 clock trunk, through the tree and global-routing stages at three and four threads, and T9 a new top from synthesis to global
 routing at 663f272 (partition views with the input slew limit, port buffers back at their
 pins and the spine trunk); both rows are the flow's estimates at the end of global routing,
-and neither was routed (r18). The top's
+and neither was routed (r18). R2 is release 1.0 started again at 9703cf3; its first row is
+the ECO session's extraction of the routed top before repair, its second that session's
+extraction after the ECO's repair and routing, each with the router's final count (r19). The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -109,6 +113,8 @@ something:
   goes (T7, T8)
 - ``r18_release_and_fourth_eco.rst``: release 1.0, sign-off of T6F, the fourth ECO round
   (T6G) and the spine clock trunk (T6T, T9)
+- ``r19_release_trunk_pass.rst``: release 1.0 at 9703cf3 (R2), the ECO router's full-route
+  fallback and the partition's trunk pass (L3T)
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The
