@@ -72,9 +72,11 @@ Sign-off of the release
     9 passed, 4 failed
 
 The record check compares with ``runs/signoff.csv``, which then held T6F's figures from a
-checkout with hand-run ECO rounds. Since ``make`` reproduces R2 and not T6F, the slack and
-electrical figures were renewed from the release's build afterwards (``signoff run --only
-slack,electrical --record``).
+checkout with hand-run ECO rounds. Since ``make`` reproduces R2 and not T6F, the slack figures
+were renewed from the release's build afterwards (``signoff run --only slack,electrical
+--record``, which wrote ``period_ns``, ``setup_slack_ns`` and ``hold_slack_ns``). The other
+recorded figures (power, wire length, cell area) are still T6F's, which lie within the
+check's 2% of R2's (power 145.5 against 146.5 mW).
 
 ====================================== ============================ ============================
 check                                  R2 (release, sign-off)       T6F (sign-off)
