@@ -88,7 +88,41 @@ foreach net [$block getNets] {
   $net setWireOrdered 0
 }
 read_parasitics $out/5_3_eco_before.spef
+
+# Margins
+# ECO_SETUP_MARGIN (ps, default 5), ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, default 0)
+# let a level whose estimates read better than extraction repair with room. At the top, with
+# the calibrated wire model, the repair's own estimate still read 26 ps (T6E) and 15 ps (T6F)
+# better than extraction after its routing, and repair_design found 30 of the 76 slew
+# violators that extraction showed before it (T6E) and 19 of 33 (T6F). ECO_HOLD_MARGIN (ps,
+# default 5) is the hold repair's.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
+# Steps on the extracted timing (flow/eco_steps.tcl), each taken where the level sets it:
+# ECO_REFERENCE_CORNER times the ports against that corner's reference register,
+# ECO_SLEW_WIRE_UM lists the extracted slew violators for a repair with that wire length
+# limit, and ECO_SKEW_MAX_PS lists the registers that take a later clock (useful skew), by
+# at most that much.
+source flow/eco_steps.tcl
+if {[info exists ::env(ECO_REFERENCE_CORNER)]} {
+  port_references $::env(ECO_REFERENCE_CORNER)
+}
 report_stage before
+set slew_nets {}
+if {[info exists ::env(ECO_SLEW_WIRE_UM)]} {
+  set slew_nets [extracted_slew_nets [kit_slew_limit [lindex $::corners 0]] $slew_margin]
+}
+set skew_registers {}
+if {[info exists ::env(ECO_SKEW_MAX_PS)]} {
+  # Needs of less than 8 ps are left to the repair; a BUFx2 step is about 22 ps at the slow
+  # corner and 0.7 times that at the fast one (on R2's final layout: 20.3 to
+  # 22.6 ps for the first buffer); port registers stay within 40 ps of the mean arrival and
+  # every register within 75 ps of the earliest.
+  set skew_registers [skew_candidates $setup_margin 8 22 $::env(ECO_SKEW_MAX_PS) 0.7 40 75 core_clk [lindex $::corners 0]]
+}
 
 # Placement and connectivity before repair
 set cells_before {}
@@ -205,22 +239,21 @@ foreach master $partition_masters {
 # the resizer is told to estimate only the nets that it changes.
 # The setup margin is 5 ps by default and the hold margin 5 ps. They cover the reference
 # register of the port budgets, which sign-off picks at the slow corner alone and this session
-# at both corners together (1.7 ps apart in run L2). The earlier stages' hold margin (HOLD_MARGIN) is not used here: on the
+# at both corners together (1.7 ps apart in run L2), unless ECO_REFERENCE_CORNER is set. The
+# earlier stages' hold margin (HOLD_MARGIN) is not used here: on the
 # routed partition of run L2 it added 243 buffers and changed 725 nets, and the detailed
 # router stopped in its third pass on a scan pin with no access point inside its window
 # (DRT-1231).
 read_parasitics $out/5_3_eco_before.spef
 est::set_parasitics_src global_routing
-# Margins
-# ECO_SETUP_MARGIN (ps, default 5), ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, default 0)
-# let a level whose estimates read better than extraction repair with room. At the top, with
-# the calibrated wire model, the repair's own estimate still read 26 ps (T6E) and 15 ps (T6F)
-# better than extraction after its routing, and repair_design found 30 of the 76 slew
-# violators that extraction showed before it (T6E) and 19 of 33 (T6F).
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
-set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[info exists ::env(ECO_SLEW_WIRE_UM)]} {
+  repair_extracted_slew $slew_nets $::env(ECO_SLEW_WIRE_UM) $slew_margin $cap_margin
+}
+if {[llength $skew_registers]} {
+  apply_skew $skew_registers [expr {[info exists ::env(ECO_SKEW_CELL)] ? $::env(ECO_SKEW_CELL) : "BUFx2_ASAP7_75t_L"}] 3 22
+}
+report_stage "before setup repair"
 
 # The resizer times every net that a move touches on its global route, even a swap that
 # keeps the net's wires, and that estimate read 8 ps better than extraction after the swap
@@ -238,7 +271,7 @@ if {![dict size [lindex [find_changes] 1]]} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
   }
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
 # Legal placement of the repaired cells
 # Every cell that the repair left alone is held FIRM, so that the legalizer moves only new

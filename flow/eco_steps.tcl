@@ -1,0 +1,281 @@
+# Steps of the timing ECO (flow/eco.tcl) that read the extracted timing before any repair
+
+# Port budgets at one corner's reference register
+# The SDC times each port against the register whose clock arrival lies nearest the mean
+# (at_mean_arrival). Sign-off loads one corner a session and takes that corner's register. The
+# ECO loads both corners and reads the SDC before the parasitics, so its register differed:
+# on release 1.0 (run R2) the ECO read hold -1.6 ps at the fast corner after its routing where
+# sign-off read -9.9 ps on the same nz_tdata paths. Here the SDC's port delays are given again,
+# once the extracted parasitics are in, against the register nearest the mean at the named
+# corner alone. OpenSTA keeps one reference register for a port and clock edge, so the new one
+# replaces the SDC's at both corners; on R2's final layout this gave the fast corner's hold of
+# sign-off to the picosecond (-9.86 ps).
+proc corner_reference {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    utl::error FLW 140 "eco: no mean clock arrival of $clock at corner $corner"
+  }
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising $name $corner]} {
+      lappend ranked [list [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}] [sta::get_full_name $pin] $pin]
+    }
+  }
+  if {![llength $ranked]} {
+    utl::error FLW 141 "eco: no register of $clock with a rising clock at corner $corner"
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+}
+
+proc port_references {corner} {
+  set stream [open $::env(SDC)]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  # The SDC's own variables (budgets and port lists), then its port delays of each clock
+  set delays {}
+  foreach line $lines {
+    if {[regexp {^set (\S+) } $line -> name] && $name ni {core ring}} {
+      uplevel #0 $line
+    } elseif {[regexp {^set_(input|output)_delay \{\*\}\$(core|ring) (.*)$} $line -> kind clock rest]} {
+      lappend delays [list $kind ${clock}_clk $rest]
+    } elseif {[regexp {^set_(input|output)_delay} $line]} {
+      utl::error FLW 142 "eco: port delay line of an unknown form in $::env(SDC): $line"
+    }
+  }
+  if {![llength $delays]} {
+    utl::error FLW 143 "eco: no port delays found in $::env(SDC)"
+  }
+  foreach clock {core_clk ring_clk} {
+    lassign [corner_reference $clock $corner] off label pin
+    set ::eco_reference($clock) [list -clock $clock -reference_pin $pin]
+    set count 0
+    foreach delay $delays {
+      lassign $delay kind name rest
+      if {$name eq $clock} {
+        uplevel #0 "set_${kind}_delay -add_delay {*}\$::eco_reference($clock) $rest"
+        incr count
+      }
+    }
+    puts [format "eco: %d port delays of %s against %s, %.2f ps from the mean at %s" $count $clock $label [sta::time_sta_ui $off] $corner]
+  }
+}
+
+# The kit's slew limit (default_max_transition) at a corner, in ps
+proc kit_slew_limit {corner} {
+  set file $::kit/lib/INVBUF_R_$corner.lib
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {time_unit\s*:\s*"1ps"\s*;} $text] || ![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]} {
+    utl::error FLW 144 "eco: no default_max_transition in ps in $file"
+  }
+  return $limit
+}
+
+# Slew on the extracted parasitics
+# The repair estimates the nets from global routes, and on R2 it saw 103 of the 209 slew
+# violators that extraction showed; the rest reached sign-off (a 263 um net on M4 behind one
+# BUFx16f, 700 ps at u_lane6/scan_in[0]; BUFx2 port buffers at 370 ps). The nets whose loads
+# (or driver) exceed the slew limit less the margin on the extracted parasitics are listed here, and each
+# is repaired on its own after repair_design (repair_extracted_slew).
+proc extracted_slew_nets {limit margin_percent} {
+  set nets {}
+  set pins 0
+  set clock_nets 0
+  foreach net [get_nets *] {
+    set loads [get_pins -quiet -of_objects $net]
+    set over 0
+    set clock 0
+    foreach pin $loads {
+      incr pins
+      if {[get_property $pin is_clock]} {
+        set clock 1
+      }
+      if {[get_property $pin slew_max] > $limit * (1.0 - $margin_percent / 100.0)} {
+        set over 1
+      }
+    }
+    if {$over && $clock} {
+      incr clock_nets
+    } elseif {$over} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  puts "eco: [llength $nets] data nets over the slew limit of $limit less $margin_percent% on the extracted parasitics, $clock_nets clock nets left to the tree ($pins load pins read)"
+  return $nets
+}
+
+# Each listed net that still exists is repaired with a wire length limit, so that a long
+# resistive wire is split even where its global route reads fast.
+proc repair_extracted_slew {names max_length_um slew_margin cap_margin} {
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  set repaired 0
+  foreach name $names {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    rsz::repair_net_cmd $net [sta::distance_ui_sta $max_length_um] $slew_margin $cap_margin
+    incr repaired
+  }
+  puts "eco: $repaired nets repaired for extracted slew with wires of at most $max_length_um um, [expr {[llength [$block getInsts]] - $before}] cells added"
+}
+
+# Useful skew
+# The worst top paths are long by structure: a partition's request field leaves u_lane6 342 ps
+# after its clock pin, crosses 80 um of spine in three buffers and takes about 14 levels of the
+# crossbar's bank logic (R2: -43.5 ps at u_crossbar/bank_word[3]). The repair can't shorten
+# them enough (R2's estimate stopped at -30.6 ps). The capture registers have room elsewhere:
+# on R2's final layout, the 112 failing registers of the top had at least 110 ps of setup on the
+# paths that they launch (30 ps for one) and 12 to 200 ps of hold at the fast corner. So a
+# register of the top that misses setup at the slow corner takes its clock later, by a chain
+# of delay buffers on its clock pin, when
+#   - it is a register of clock_name;
+#   - a port register (its D pin is reached from a port or its output reaches one) stays
+#     within port_room of the mean arrival at the slow corner, since sign-off holds those
+#     within 5% of the period (55.6 ps) of the mean (R2's worst: 24.0 ps);
+#   - its clock stays within skew_room of the earliest register of the top at the slow corner,
+#     since the cluster's skew target is 100 ps (R2: 48.7 ps on the flat design);
+#   - the paths that it launches keep the margin after the delay;
+#   - its hold at the fast corner keeps 5 ps after the delay there (FAST_RATIO of the slow
+#     corner's delay).
+# The delay is what setup needs, plus the margin, from min_ps up to max_ps.
+proc skew_candidates {margin min_ps min_step max_ps fast_ratio port_room skew_room clock_name corner} {
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  set earliest [tcl::mathfunc::min {*}[lmap {pin corners} $pins { dict get $corners $corner }]]
+  set port_registers 0
+  set candidates {}
+  set seen {}
+  set skipped [dict create port 0 skew 0 launch 0 hold 0 small 0 other 0]
+  # The path ends are read first: later queries invalidate them.
+  set ends [lmap path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    list [get_property $path endpoint] [get_property $path slack]
+  }]
+  foreach end $ends {
+    lassign $end pin slack
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] ne "input" || ![regexp {^(.*)/D$} $name -> inst_name]} {
+      dict incr skipped other
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set clock_pin {}
+    foreach other [get_pins -of_objects $inst] {
+      if {[get_property $other lib_pin_name] eq "CLK"} {
+        set clock_pin $other
+      }
+    }
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    if {$clock_pin eq {} || ![llength $outputs] || [dict exists $seen $inst_name]} {
+      dict incr skipped other
+      continue
+    }
+    dict set seen $inst_name 1
+    set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock_name $corner]} {
+      dict incr skipped other
+      continue
+    }
+    set port 0
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        set port 1
+        break
+      }
+    }
+    if {!$port} {
+      foreach sink [get_fanout -from $outputs -endpoints_only -flat] {
+        if {[get_property $sink is_port]} {
+          set port 1
+          break
+        }
+      }
+    }
+    # A port register may take a later clock only while it stays within port_room of the
+    # mean arrival at the slow corner (sign-off's port skew limit is 5% of the period).
+    set mid [dict get $arrivals $clock_name $corner]
+    set port_cap $max_ps
+    if {$port} {
+      set port_cap [expr {$port_room - [sta::time_sta_ui [expr {$mid - [dict get $means $corner]}]]}]
+    }
+    set skew_cap [expr {$skew_room - [sta::time_sta_ui [expr {$mid - $earliest}]]}]
+    set launch [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
+    set hold [get_property $pin slack_min]
+    # One buffer is the smallest step (about 20 ps at the slow corner): a register that needs
+    # less than min_ps, or has less room than one step (min_step), is left to the repair.
+    set need [expr {$margin - $slack}]
+    set room [expr {min($max_ps, $port_cap, $skew_cap, $launch - $margin, ($hold - 5.0) / $fast_ratio)}]
+    if {$need < $min_ps} {
+      dict incr skipped small
+      continue
+    }
+    if {$room < $min_step} {
+      if {$port_cap < $min_step} {
+        dict incr skipped port
+      } elseif {$skew_cap < $min_step} {
+        dict incr skipped skew
+      } elseif {$launch - $margin < $min_step} {
+        dict incr skipped launch
+      } else {
+        dict incr skipped hold
+      }
+      continue
+    }
+    set delay [expr {min($need, $room)}]
+    lappend candidates [list $clock_pin $delay [get_property $clock_pin arrival_max_rise] $room]
+    incr port_registers $port
+  }
+  puts "eco: [llength $candidates] registers take a later clock ($port_registers of them port registers); skipped: [dict get $skipped port] port registers near their limit, [dict get $skipped skew] registers late already, [dict get $skipped launch] without launch room, [dict get $skipped hold] without hold room, [dict get $skipped small] that need under $min_ps ps, [dict get $skipped other] other endpoints"
+  return $candidates
+}
+
+# Buffers are added in front of each clock pin, one a round, until the pin's arrival at the
+# slow corner has grown by its delay less 3 ps, for at most `rounds` buffers. A buffer is not
+# added where the growth would then pass the register's room, taking the next step to be the
+# mean step so far (min_step before the first).
+proc apply_skew {candidates cell rounds min_step} {
+  set inserted 0
+  set short 0
+  set stopped 0
+  set pending [lmap candidate $candidates { list {*}$candidate 0 }]
+  for {set round 1} {$round <= $rounds && [llength $pending]} {incr round} {
+    set next {}
+    foreach candidate $pending {
+      lassign $candidate pin delay start room buffers
+      set gain [expr {[get_property $pin arrival_max_rise] - $start}]
+      if {$gain >= $delay - 3.0} {
+        continue
+      }
+      set step [expr {$buffers ? $gain / $buffers : $min_step}]
+      if {$gain + $step > $room} {
+        incr stopped
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_skew -net_name eco_skew_net
+      incr inserted
+      lappend next [list $pin $delay $start $room [expr {$buffers + 1}]]
+    }
+    set pending $next
+  }
+  set gains {}
+  set over 0
+  foreach candidate $candidates {
+    lassign $candidate pin delay start room
+    set gain [expr {[get_property $pin arrival_max_rise] - $start}]
+    lappend gains $gain
+    if {$gain < $delay - 3.0} {
+      incr short
+    }
+    if {$gain > $room} {
+      incr over
+    }
+  }
+  if {[llength $gains]} {
+    puts [format "eco: %d skew buffers (%s) on %d clock pins, later by %.1f to %.1f ps at the slow corner; %d short of their aim (%d stopped by their room), %d past their room" \
+      $inserted $cell [llength $candidates] [tcl::mathfunc::min {*}$gains] [tcl::mathfunc::max {*}$gains] $short $stopped $over]
+  } else {
+    puts "eco: no clock pin takes a later clock"
+  }
+}
