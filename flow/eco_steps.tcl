@@ -107,20 +107,42 @@ proc extracted_slew_nets {limit margin_percent} {
 }
 
 # Each listed net that still exists is repaired with a wire length limit, so that a long
-# resistive wire is split even where its global route reads fast.
+# resistive wire is split even where its global route reads fast. The nets between the north
+# and south ports and their buffers are kept from repair (flow/floorplan_cluster.tcl): there
+# an output port's buffer is resized to BUFx6f of its threshold voltage (R2: BUFx2 port
+# buffers of res_data at 370 ps over 146 um to the south edge); an input port's net, which
+# the port itself drives, is counted and left.
 proc repair_extracted_slew {names max_length_um slew_margin cap_margin} {
   set block [ord::get_db_block]
   set before [llength [$block getInsts]]
   set repaired 0
+  set resized 0
+  set inputs 0
   foreach name $names {
     set net [sta::find_net $name]
     if {$net eq "NULL" || $net eq ""} {
       continue
     }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch]} {
+      set drivers [lmap iterm [$db_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+      if {![llength $drivers]} {
+        incr inputs
+        continue
+      }
+      set inst [[lindex $drivers 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+        utl::error FLW 145 "eco: kept net $name is driven by [$inst getName] ($master), not a buffer"
+      }
+      replace_cell [$inst getName] BUFx6f_ASAP7_75t_$vt
+      incr resized
+      continue
+    }
     rsz::repair_net_cmd $net [sta::distance_ui_sta $max_length_um] $slew_margin $cap_margin
     incr repaired
   }
-  puts "eco: $repaired nets repaired for extracted slew with wires of at most $max_length_um um, [expr {[llength [$block getInsts]] - $before}] cells added"
+  puts "eco: $repaired nets repaired for extracted slew with wires of at most $max_length_um um, [expr {[llength [$block getInsts]] - $before}] cells added; $resized output port buffers resized to BUFx6f, $inputs input port nets left"
 }
 
 # Useful skew
