@@ -189,13 +189,13 @@ TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 CLOCK_TRUNK=1 GRT_ADJUS
 # that placement pulled away from their pins go back to them (flow/port_buffers.tcl). With
 # them, the ECO's global route ended with one gcell over by one track after 10 congestion
 # iterations (run T6G), and with 30 it converged.
-# The ECO also times the ports against the fast corner's reference register, as sign-off does
-# at that corner, repairs the nets that extraction shows over the slew limit with wires of at
+# The ECO also times the ports against the reference register of the extracted layout,
+# repairs the nets that extraction shows over the slew limit with wires of at
 # most 100 um, gives registers with room a later clock by up to 50 ps (flow/eco_steps.tcl),
 # repairs hold with 10 ps of margin, and routes in one full pass (release 1.0 stopped twice on
 # DRT-1231 in its incremental passes, 32 minutes each).
 TOP_ECO_ENV := RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 PORT_BUFFER_MAX_DX=10 \
-  GRT_ITERATIONS=30 ECO_REFERENCE_CORNER=FF ECO_SLEW_WIRE_UM=100 ECO_SKEW_MAX_PS=50 ECO_HOLD_MARGIN=10 ECO_ROUTE_ATTEMPTS=1
+  GRT_ITERATIONS=30 ECO_PORT_REFERENCES=1 ECO_SLEW_WIRE_UM=100 ECO_SKEW_MAX_PS=50 ECO_HOLD_MARGIN=10 ECO_ROUTE_ATTEMPTS=1
 
 $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
 

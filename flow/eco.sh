@@ -13,6 +13,7 @@
 # stop: on the top the stops fall at scattered pins, one a session, and a plain check route of
 # an untouched routed partition stopped so too, so freeing the pins one by one cost about 40
 # minutes a stop (release 1.0). Any other failure ends the stage at once.
+# MARKERS names the router's violation report whose nets the repair routes again.
 set -eo pipefail
 level=$1
 [ -d "$level" ] || { echo "eco.sh: no level folder $level" >&2; exit 1; }
@@ -21,36 +22,53 @@ reports=$level/reports
 free=$reports/eco_free_pins.txt
 attempts=${ECO_ROUTE_ATTEMPTS:-2}
 
-openroad -no_init -exit -log "$logs/5_3_eco.log" flow/eco.tcl > /dev/null \
-  || { tail -n 30 "$logs/5_3_eco.log"; exit 1; }
-grep -h '^eco:' "$logs/5_3_eco.log"
+# Rounds
+# ECO_ROUNDS (default 1) runs the repair and routing again on the routed result, with the
+# extraction of the previous round's routing: a net that a round's repair made (a long
+# repair buffer's wire on M4 in release 1.0) is seen only once it is routed.
+rounds=${ECO_ROUNDS:-1}
+input=$INPUT
+markers=$reports/route_drc.rpt
+for round in $(seq 1 "$rounds"); do
+  suffix=$([ "$round" = 1 ] && echo "" || echo "_r$round")
+  [ "$round" = 1 ] || echo "eco: round $round"
+  env INPUT="$input" MARKERS="$markers" openroad -no_init -exit -log "$logs/5_3_eco$suffix.log" flow/eco.tcl > /dev/null \
+    || { tail -n 30 "$logs/5_3_eco$suffix.log"; exit 1; }
+  grep -h '^eco:' "$logs/5_3_eco$suffix.log"
 
-rm -f "$free" "$level/5_3_eco.odb"
-all=0
-for attempt in $(seq 1 "$attempts"); do
-  log=$logs/5_3_eco_route_$attempt.log
-  [ "$attempt" -lt "$attempts" ] || all=1
-  if env INPUT="$level/5_3_eco_repair.odb" FREE_PINS="$free" FREE_ALL=$all \
-       openroad -no_init -exit -log "$log" flow/eco_route.tcl > /dev/null; then
-    grep -h '^eco:' "$log"
-    exit 0
-  fi
-  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
-  if [ -z "$pin" ]; then
-    tail -n 30 "$log"
+  rm -f "$free" "$level/5_3_eco.odb"
+  all=0
+  routed=0
+  for attempt in $(seq 1 "$attempts"); do
+    log=$logs/5_3_eco${suffix}_route_$attempt.log
+    [ "$attempt" -lt "$attempts" ] || all=1
+    if env INPUT="$level/5_3_eco_repair.odb" FREE_PINS="$free" FREE_ALL=$all \
+         openroad -no_init -exit -log "$log" flow/eco_route.tcl > /dev/null; then
+      grep -h '^eco:' "$log"
+      routed=1
+      break
+    fi
+    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
+    if [ -z "$pin" ]; then
+      tail -n 30 "$log"
+      exit 1
+    fi
+    if [ "$all" = 1 ]; then
+      echo "eco.sh: the router stopped at $pin with every signal net freed" >&2
+      exit 1
+    fi
+    if grep -qxF "$pin" "$free" 2>/dev/null; then
+      echo "eco: routing attempt $attempt stopped again at $pin after its nets were freed; every signal net is freed next"
+      all=1
+      continue
+    fi
+    echo "eco: routing attempt $attempt stopped at $pin (DRT-1231); the nets of the cells near it are freed"
+    echo "$pin" >> "$free"
+  done
+  if [ "$routed" != 1 ]; then
+    echo "eco.sh: routing stopped with DRT-1231 in each of $attempts attempts" >&2
     exit 1
   fi
-  if [ "$all" = 1 ]; then
-    echo "eco.sh: the router stopped at $pin with every signal net freed" >&2
-    exit 1
-  fi
-  if grep -qxF "$pin" "$free" 2>/dev/null; then
-    echo "eco: routing attempt $attempt stopped again at $pin after its nets were freed; every signal net is freed next"
-    all=1
-    continue
-  fi
-  echo "eco: routing attempt $attempt stopped at $pin (DRT-1231); the nets of the cells near it are freed"
-  echo "$pin" >> "$free"
+  input=$level/5_3_eco.odb
+  markers=$reports/eco_drc.rpt
 done
-echo "eco.sh: routing stopped with DRT-1231 in each of $attempts attempts" >&2
-exit 1

@@ -3,6 +3,7 @@ source flow/common.tcl
 source $::env(RULES)
 read_stage $::env(INPUT)
 set ::clock_tree_built 1
+source flow/eco_steps.tcl
 read_constraints
 
 set block [ord::get_db_block]
@@ -21,8 +22,9 @@ source flow/edge_pins.tcl
 set pin_nets [clear_edge_pins]
 
 # Nets at the router's markers
-# Every signal net that the detailed router's last report names is routed again.
-set marker_report $reports/route_drc.rpt
+# Every signal net that the detailed router's last report names (MARKERS, by default the
+# main route's) is routed again.
+set marker_report [expr {[info exists ::env(MARKERS)] ? $::env(MARKERS) : "$reports/route_drc.rpt"}]
 if {![file exists $marker_report]} {
   utl::error FLW 123 "eco: no violation report $marker_report from detailed routing"
 }
@@ -102,13 +104,12 @@ set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGI
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
 # Steps on the extracted timing (flow/eco_steps.tcl), each taken where the level sets it:
-# ECO_REFERENCE_CORNER times the ports against that corner's reference register,
+# ECO_PORT_REFERENCES times the ports against the reference register of the extracted layout,
 # ECO_SLEW_WIRE_UM lists the extracted slew violators for a repair with that wire length
 # limit, and ECO_SKEW_MAX_PS lists the registers that take a later clock (useful skew), by
 # at most that much.
-source flow/eco_steps.tcl
-if {[info exists ::env(ECO_REFERENCE_CORNER)]} {
-  port_references $::env(ECO_REFERENCE_CORNER)
+if {[info exists ::env(ECO_PORT_REFERENCES)]} {
+  port_references
 }
 report_stage before
 set slew_nets {}
@@ -118,10 +119,11 @@ if {[info exists ::env(ECO_SLEW_WIRE_UM)]} {
 set skew_registers {}
 if {[info exists ::env(ECO_SKEW_MAX_PS)]} {
   # Needs of less than 8 ps are left to the repair; a BUFx2 step is about 22 ps at the slow
-  # corner and 0.7 times that at the fast one (on R2's final layout: 20.3 to
-  # 22.6 ps for the first buffer); port registers stay within 40 ps of the mean arrival and
-  # every register within 75 ps of the earliest.
-  set skew_registers [skew_candidates $setup_margin 8 22 $::env(ECO_SKEW_MAX_PS) 0.7 40 75 core_clk [lindex $::corners 0]]
+  # corner and 0.7 times that at the fast one (on R2's final layout: 20.3 to 22.6 ps for the
+  # first buffer); each register keeps 15 ps of hold at the fast corner (run R3 kept 5 ps,
+  # and after its routing nz_tdata's skewed port registers read -5.7 ps), port registers stay
+  # within 40 ps of the mean arrival, and every register within 75 ps of the earliest.
+  set skew_registers [skew_candidates $setup_margin 8 22 $::env(ECO_SKEW_MAX_PS) 0.7 15 40 75 core_clk [lindex $::corners 0]]
 }
 
 # Placement and connectivity before repair
@@ -239,17 +241,17 @@ foreach master $partition_masters {
 # the resizer is told to estimate only the nets that it changes.
 # The setup margin is 5 ps by default and the hold margin 5 ps. They cover the reference
 # register of the port budgets, which sign-off picks at the slow corner alone and this session
-# at both corners together (1.7 ps apart in run L2), unless ECO_REFERENCE_CORNER is set. The
+# at both corners together (1.7 ps apart in run L2), unless ECO_PORT_REFERENCES is set. The
 # earlier stages' hold margin (HOLD_MARGIN) is not used here: on the
 # routed partition of run L2 it added 243 buffers and changed 725 nets, and the detailed
 # router stopped in its third pass on a scan pin with no access point inside its window
 # (DRT-1231).
 read_parasitics $out/5_3_eco_before.spef
 est::set_parasitics_src global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[info exists ::env(ECO_SLEW_WIRE_UM)]} {
-  repair_extracted_slew $slew_nets $::env(ECO_SLEW_WIRE_UM) $slew_margin $cap_margin
+  repair_extracted_slew $slew_nets $::env(ECO_SLEW_WIRE_UM) 50 $cap_margin
 }
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[llength $skew_registers]} {
   apply_skew $skew_registers [expr {[info exists ::env(ECO_SKEW_CELL)] ? $::env(ECO_SKEW_CELL) : "BUFx2_ASAP7_75t_L"}] 3 22
 }

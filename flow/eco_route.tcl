@@ -13,6 +13,7 @@ source flow/common.tcl
 source $::env(RULES)
 read_stage $::env(INPUT)
 set ::clock_tree_built 1
+source flow/eco_steps.tcl
 read_constraints
 
 set block [ord::get_db_block]
@@ -120,6 +121,10 @@ if {[llength $::corners] > 1} {
   }
 } else {
   read_spef $out/5_3_eco.spef
+}
+# The ports against the reference register of the extracted layout
+if {[info exists ::env(ECO_PORT_REFERENCES)]} {
+  port_references
 }
 foreach name $::corners {
   set scene [sta::find_scene $name]

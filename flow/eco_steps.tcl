@@ -1,34 +1,20 @@
 # Steps of the timing ECO (flow/eco.tcl) that read the extracted timing before any repair
 
-# Port budgets at one corner's reference register
+# Port budgets against the reference register of the extracted layout
 # The SDC times each port against the register whose clock arrival lies nearest the mean
-# (at_mean_arrival). Sign-off loads one corner a session and takes that corner's register. The
-# ECO loads both corners and reads the SDC before the parasitics, so its register differed:
-# on release 1.0 (run R2) the ECO read hold -1.6 ps at the fast corner after its routing where
-# sign-off read -9.9 ps on the same nz_tdata paths. Here the SDC's port delays are given again,
-# once the extracted parasitics are in, against the register nearest the mean at the named
-# corner alone. OpenSTA keeps one reference register for a port and clock edge, so the new one
-# replaces the SDC's at both corners; on R2's final layout this gave the fast corner's hold of
-# sign-off to the picosecond (-9.86 ps).
-proc corner_reference {clock corner} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict exists $means $corner]} {
-    utl::error FLW 140 "eco: no mean clock arrival of $clock at corner $corner"
-  }
-  set ranked {}
-  dict for {pin corners} $pins {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict exists $rising $name $corner]} {
-      lappend ranked [list [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}] [sta::get_full_name $pin] $pin]
-    }
-  }
-  if {![llength $ranked]} {
-    utl::error FLW 141 "eco: no register of $clock with a rising clock at corner $corner"
-  }
-  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
-}
-
-proc port_references {corner} {
+# (at_mean_arrival): sign-off, one corner a session, takes the register nearest that corner's
+# mean; with both corners loaded, the register nearest at both. The ECO reads the SDC before
+# the parasitics, so its register rested on unextracted clock wires: on release 1.0 (run R2)
+# the ECO read hold -1.6 ps at the fast corner after its routing where sign-off read -9.9 ps on
+# the same nz_tdata paths. With ECO_PORT_REFERENCES set, once the extracted parasitics are in,
+# the SDC's port delays are set again against the register that at_mean_arrival takes then.
+# OpenSTA keeps one reference register for a port and clock edge in a session, and the new one
+# replaces the SDC's. One register must serve both corners: the fast corner's own (run R3)
+# read the hdr_data setup paths at the slow corner about 20 ps better than sign-off, and port
+# delays as numbers, one for both corners, read the fast corner's setup and the slow corner's
+# hold of the port paths 200 ps off. On R2's final layout the register nearest both means
+# gave sign-off's worst setup at SS (-30.5 ps at header_data[72]) and hold at FF (-9.86 ps).
+proc port_references {} {
   set stream [open $::env(SDC)]
   set lines [split [read $stream] "\n"]
   close $stream
@@ -47,8 +33,13 @@ proc port_references {corner} {
     utl::error FLW 143 "eco: no port delays found in $::env(SDC)"
   }
   foreach clock {core_clk ring_clk} {
-    lassign [corner_reference $clock $corner] off label pin
-    set ::eco_reference($clock) [list -clock $clock -reference_pin $pin]
+    set ::eco_reference($clock) [at_mean_arrival $clock]
+    set pin [lindex $::eco_reference($clock) end]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set offsets [lmap corner [dict keys $means] {
+      format "%s %+.1f ps" $corner [sta::time_sta_ui [expr {[dict get $rising $clock $corner] - [dict get $means $corner]}]]
+    }]
     set count 0
     foreach delay $delays {
       lassign $delay kind name rest
@@ -57,7 +48,7 @@ proc port_references {corner} {
         incr count
       }
     }
-    puts [format "eco: %d port delays of %s against %s, %.2f ps from the mean at %s" $count $clock $label [sta::time_sta_ui $off] $corner]
+    puts "eco: $count port delays of $clock against [sta::get_full_name $pin], from the mean: [join $offsets {, }]"
   }
 }
 
@@ -106,8 +97,11 @@ proc extracted_slew_nets {limit margin_percent} {
   return $nets
 }
 
-# Each listed net that still exists is repaired with a wire length limit, so that a long
-# resistive wire is split even where its global route reads fast. The nets between the north
+# Each listed net that still exists is repaired, ahead of repair_design, with a wire length
+# limit and the slew margin given (the top takes 50%), so that a long resistive wire is split
+# and a weak driver resized even where its global route reads fast (run R3, which repaired
+# them after repair_design with the 20% margin of the rest, added one cell on 103 such nets,
+# and 29 pins still exceeded the limit after its routing). The nets between the north
 # and south ports and their buffers are kept from repair (flow/floorplan_cluster.tcl): there
 # an output port's buffer is resized to BUFx6f of its threshold voltage (R2: BUFx2 port
 # buffers of res_data at 370 ps over 146 um to the south edge); an input port's net, which
@@ -161,10 +155,10 @@ proc repair_extracted_slew {names max_length_um slew_margin cap_margin} {
 #   - its clock stays within skew_room of the earliest register of the top at the slow corner,
 #     since the cluster's skew target is 100 ps (R2: 48.7 ps on the flat design);
 #   - the paths that it launches keep the margin after the delay;
-#   - its hold at the fast corner keeps 5 ps after the delay there (FAST_RATIO of the slow
-#     corner's delay).
+#   - its hold at the fast corner keeps hold_keep after the delay there (fast_ratio of the
+#     slow corner's delay).
 # The delay is what setup needs, plus the margin, from min_ps up to max_ps.
-proc skew_candidates {margin min_ps min_step max_ps fast_ratio port_room skew_room clock_name corner} {
+proc skew_candidates {margin min_ps min_step max_ps fast_ratio hold_keep port_room skew_room clock_name corner} {
   lassign [::clock_arrival::measure $clock_name] name pins means
   set earliest [tcl::mathfunc::min {*}[lmap {pin corners} $pins { dict get $corners $corner }]]
   set port_registers 0
@@ -228,7 +222,7 @@ proc skew_candidates {margin min_ps min_step max_ps fast_ratio port_room skew_ro
     # One buffer is the smallest step (about 20 ps at the slow corner): a register that needs
     # less than min_ps, or has less room than one step (min_step), is left to the repair.
     set need [expr {$margin - $slack}]
-    set room [expr {min($max_ps, $port_cap, $skew_cap, $launch - $margin, ($hold - 5.0) / $fast_ratio)}]
+    set room [expr {min($max_ps, $port_cap, $skew_cap, $launch - $margin, ($hold - $hold_keep) / $fast_ratio)}]
     if {$need < $min_ps} {
       dict incr skipped small
       continue
