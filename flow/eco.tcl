@@ -4,7 +4,12 @@ source $::env(RULES)
 read_stage $::env(INPUT)
 set ::clock_tree_built 1
 source flow/eco_steps.tcl
-read_constraints
+# With ECO_PORT_REFERENCES set, the constraints are read once the extracted parasitics are in
+# (see flow/eco_steps.tcl).
+set port_references [info exists ::env(ECO_PORT_REFERENCES)]
+if {!$port_references} {
+  read_constraints
+}
 
 set block [ord::get_db_block]
 set reports $out/reports
@@ -104,12 +109,15 @@ set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGI
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
 # Steps on the extracted timing (flow/eco_steps.tcl), each taken where the level sets it:
-# ECO_PORT_REFERENCES times the ports against the reference register of the extracted layout,
+# ECO_PORT_REFERENCES times the ports against the reference register of the extracted layout
+# (the constraints are read here),
 # ECO_SLEW_WIRE_UM lists the extracted slew violators for a repair with that wire length
 # limit, and ECO_SKEW_MAX_PS lists the registers that take a later clock (useful skew), by
 # at most that much.
-if {[info exists ::env(ECO_PORT_REFERENCES)]} {
-  port_references
+if {$port_references} {
+  read_constraints
+  set_wire_rc -clock -layer [lindex $rules::trunk_layers 0]
+  report_references
 }
 report_stage before
 set slew_nets {}

@@ -14,7 +14,12 @@ source $::env(RULES)
 read_stage $::env(INPUT)
 set ::clock_tree_built 1
 source flow/eco_steps.tcl
-read_constraints
+# With ECO_PORT_REFERENCES set, the constraints are read once the extracted parasitics are in
+# (see flow/eco_steps.tcl).
+set port_references [info exists ::env(ECO_PORT_REFERENCES)]
+if {!$port_references} {
+  read_constraints
+}
 
 set block [ord::get_db_block]
 set reports $out/reports
@@ -123,8 +128,9 @@ if {[llength $::corners] > 1} {
   read_spef $out/5_3_eco.spef
 }
 # The ports against the reference register of the extracted layout
-if {[info exists ::env(ECO_PORT_REFERENCES)]} {
-  port_references
+if {$port_references} {
+  read_constraints
+  report_references
 }
 foreach name $::corners {
   set scene [sta::find_scene $name]

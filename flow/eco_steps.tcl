@@ -3,52 +3,29 @@
 # Port budgets against the reference register of the extracted layout
 # The SDC times each port against the register whose clock arrival lies nearest the mean
 # (at_mean_arrival): sign-off, one corner a session, takes the register nearest that corner's
-# mean; with both corners loaded, the register nearest at both. The ECO reads the SDC before
-# the parasitics, so its register rested on unextracted clock wires: on release 1.0 (run R2)
-# the ECO read hold -1.6 ps at the fast corner after its routing where sign-off read -9.9 ps on
-# the same nz_tdata paths. With ECO_PORT_REFERENCES set, once the extracted parasitics are in,
-# the SDC's port delays are set again against the register that at_mean_arrival takes then.
-# OpenSTA keeps one reference register for a port and clock edge in a session, and the new one
-# replaces the SDC's. One register must serve both corners: the fast corner's own (run R3)
-# read the hdr_data setup paths at the slow corner about 20 ps better than sign-off, and port
-# delays as numbers, one for both corners, read the fast corner's setup and the slow corner's
-# hold of the port paths 200 ps off. On R2's final layout the register nearest both means
-# gave sign-off's worst setup at SS (-30.5 ps at header_data[72]) and hold at FF (-9.86 ps).
-proc port_references {} {
-  set stream [open $::env(SDC)]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  # The SDC's own variables (budgets and port lists), then its port delays of each clock
-  set delays {}
-  foreach line $lines {
-    if {[regexp {^set (\S+) } $line -> name] && $name ni {core ring}} {
-      uplevel #0 $line
-    } elseif {[regexp {^set_(input|output)_delay \{\*\}\$(core|ring) (.*)$} $line -> kind clock rest]} {
-      lappend delays [list $kind ${clock}_clk $rest]
-    } elseif {[regexp {^set_(input|output)_delay} $line]} {
-      utl::error FLW 142 "eco: port delay line of an unknown form in $::env(SDC): $line"
-    }
-  }
-  if {![llength $delays]} {
-    utl::error FLW 143 "eco: no port delays found in $::env(SDC)"
-  }
+# mean; with both corners loaded, the register nearest at both. The ECO read the SDC before
+# the parasitics, so its register rested on unextracted clock wires. With ECO_PORT_REFERENCES
+# set, flow/eco.tcl and flow/eco_route.tcl read the constraints only once the extracted
+# parasitics are in. OpenSTA keeps one reference register for a port and clock edge, so one
+# register serves both corners. Two other ways were tried: the fast corner's own register set
+# again over the SDC's (run R3) read the hdr_data setup paths at the slow corner about 20 ps
+# better than sign-off; port delays as numbers, one for both corners, read the fast corner's
+# setup and the slow corner's hold of the port paths 200 ps off on R2's final layout. Setting
+# a port delay again over one with a reference register can also crash OpenSTA later (the
+# note in sign-off's sdc.tcl): run R4's first start ended without a message in its global
+# route after doing so. On R2's final layout the register nearest both means lies within
+# 0.5 ps of each, and read sign-off's worst setup at SS 1.6 ps better (-28.9 ps at
+# header_data[72]) and its hold at FF 1.0 ps better (-8.8 ps).
+proc report_references {} {
   foreach clock {core_clk ring_clk} {
-    set ::eco_reference($clock) [at_mean_arrival $clock]
-    set pin [lindex $::eco_reference($clock) end]
     lassign [::clock_arrival::measure $clock] name pins means
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    set offsets [lmap corner [dict keys $means] {
-      format "%s %+.1f ps" $corner [sta::time_sta_ui [expr {[dict get $rising $clock $corner] - [dict get $means $corner]}]]
-    }]
-    set count 0
-    foreach delay $delays {
-      lassign $delay kind name rest
-      if {$name eq $clock} {
-        uplevel #0 "set_${kind}_delay -add_delay {*}\$::eco_reference($clock) $rest"
-        incr count
-      }
+    foreach {key pin} [array get ::clock_arrival::chosen $clock,*] {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      set offsets [lmap corner [dict keys $means] {
+        format "%s %+.1f ps" $corner [sta::time_sta_ui [expr {[dict get $rising $clock $corner] - [dict get $means $corner]}]]
+      }]
+      puts "eco: ports of $clock against [sta::get_full_name $pin], from the mean: [join $offsets {, }]"
     }
-    puts "eco: $count port delays of $clock against [sta::get_full_name $pin], from the mean: [join $offsets {, }]"
   }
 }
 
