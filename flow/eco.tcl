@@ -4,6 +4,7 @@ source $::env(RULES)
 read_stage $::env(INPUT)
 set ::clock_tree_built 1
 source flow/eco_steps.tcl
+save_tech_rc
 # With ECO_PORT_REFERENCES set, the constraints are read once the extracted parasitics are in
 # (see flow/eco_steps.tcl).
 set port_references [info exists ::env(ECO_PORT_REFERENCES)]
@@ -406,5 +407,6 @@ puts "eco: wires put back on $kept nets, [dict size $dirty] nets to route"
 set stream [open $reports/eco_nets.txt w]
 puts $stream [join [lsort [dict keys $dirty]] "\n"]
 close $stream
+restore_tech_rc
 write_db $out/5_3_eco_repair.odb
 puts "eco: repair done, [expr {[clock seconds] - $started}] s"

@@ -14,6 +14,7 @@ source $::env(RULES)
 read_stage $::env(INPUT)
 set ::clock_tree_built 1
 source flow/eco_steps.tcl
+save_tech_rc
 # With ECO_PORT_REFERENCES set, the constraints are read once the extracted parasitics are in
 # (see flow/eco_steps.tcl).
 set port_references [info exists ::env(ECO_PORT_REFERENCES)]
@@ -112,6 +113,7 @@ if {$open} {
 if {![design_is_routed -verbose]} {
   utl::error FLW 121 "eco: nets left unrouted"
 }
+restore_tech_rc
 write_db $out/5_3_eco.odb
 
 # Reports

@@ -1,5 +1,34 @@
 # Steps of the timing ECO (flow/eco.tcl) that read the extracted timing before any repair
 
+# The technology's wire resistance and capacitance in the database
+# set_layer_rc writes the values that it is given into the technology of the database. The
+# top's ECO scales them for its estimates (RC_R_SCALE, RC_C_SCALE), and the scaled values were
+# written with its databases: release 1.0 (run R2) and runs T6E, T6F and R3 carried 1.33 times
+# the platform's layer and via resistance into the final layout (M4 0.648 against 0.487 ohm a
+# square), so the ECO's extraction after routing and sign-off's own extraction, which reads
+# the database's technology, timed every top wire with a third more resistance. The ECO's
+# sessions save the values as they read the database and put them back before writing one.
+proc save_tech_rc {} {
+  set ::tech_rc {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    dict set ::tech_rc [$layer getName] [list [$layer getResistance] [$layer getCapacitance] [$layer getEdgeCapacitance]]
+  }
+}
+
+proc restore_tech_rc {} {
+  set changed 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    lassign [dict get $::tech_rc [$layer getName]] resistance capacitance edge
+    if {[$layer getResistance] != $resistance || [$layer getCapacitance] != $capacitance || [$layer getEdgeCapacitance] != $edge} {
+      $layer setResistance $resistance
+      $layer setCapacitance $capacitance
+      $layer setEdgeCapacitance $edge
+      incr changed
+    }
+  }
+  puts "eco: the database's wire resistance and capacitance put back on $changed layers"
+}
+
 # Port budgets against the reference register of the extracted layout
 # The SDC times each port against the register whose clock arrival lies nearest the mean
 # (at_mean_arrival): sign-off, one corner a session, takes the register nearest that corner's
