@@ -2,12 +2,15 @@
 
 # The technology's wire resistance and capacitance in the database
 # set_layer_rc writes the values that it is given into the technology of the database. The
-# top's ECO scales them for its estimates (RC_R_SCALE, RC_C_SCALE), and the scaled values were
-# written with its databases: release 1.0 (run R2) and runs T6E, T6F and R3 carried 1.33 times
-# the platform's layer and via resistance into the final layout (M4 0.648 against 0.487 ohm a
-# square), so the ECO's extraction after routing and sign-off's own extraction, which reads
-# the database's technology, timed every top wire with a third more resistance. The ECO's
-# sessions save the values as they read the database and put them back before writing one.
+# top's ECO scales them for its estimates (RC_R_SCALE, RC_C_SCALE), and an extraction later in
+# the same session used them: run R3's ECO read the constraints before extracting, and its
+# extraction gave each wire 1.33 times the resistance of the same wire in R4's, which
+# extracted first (22.88 against 17.20 ohm on one segment), so its repair started from
+# -71.8 ps where the layout had -58.2 ps. The scaled values were also written with the ECO's
+# databases into the final layouts of R2, T6E, T6F and R3 (M4 0.648 against 0.487 ohm a
+# square). A fresh extraction does not take them: R2's final layout with the platform's values
+# put back read sign-off's figures to the picosecond (-43.46 ps, -9.86 ps). The ECO's sessions
+# save the values as they read the database and put them back before writing one.
 proc save_tech_rc {} {
   set ::tech_rc {}
   foreach layer [[ord::get_db_tech] getLayers] {
