@@ -257,10 +257,10 @@ foreach master $partition_masters {
 # (DRT-1231).
 read_parasitics $out/5_3_eco_before.spef
 est::set_parasitics_src global_routing
-if {[info exists ::env(ECO_SLEW_WIRE_UM)]} {
-  repair_extracted_slew $slew_nets $::env(ECO_SLEW_WIRE_UM) 50 $cap_margin
-}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[info exists ::env(ECO_SLEW_WIRE_UM)]} {
+  repair_extracted_slew [follow_new_buffers $slew_nets $cells_before] $::env(ECO_SLEW_WIRE_UM) 50 $cap_margin
+}
 if {[llength $skew_registers]} {
   apply_skew $skew_registers [expr {[info exists ::env(ECO_SKEW_CELL)] ? $::env(ECO_SKEW_CELL) : "BUFx2_ASAP7_75t_L"}] 3 22
 }

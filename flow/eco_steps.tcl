@@ -106,12 +106,47 @@ proc extracted_slew_nets {limit margin_percent} {
   return $nets
 }
 
-# Each listed net that still exists is repaired, ahead of repair_design, with a wire length
-# limit and the slew margin given (the top takes 50%), so that a long resistive wire is split
-# and a weak driver resized even where its global route reads fast (run R3, which repaired
-# them after repair_design with the 20% margin of the rest, added one cell on 103 such nets,
-# and 29 pins still exceeded the limit after its routing). The nets between the north
-# and south ports and their buffers are kept from repair (flow/floorplan_cluster.tcl): there
+# Each listed net that still exists is repaired, after repair_design, with a wire length limit
+# and the slew margin given (the top takes 50%), so that a long resistive wire is split and a
+# weak driver resized even where its global route reads fast (run R3, with the 20% margin of
+# the rest, added one cell on 103 such nets, and 29 pins still exceeded the limit after its
+# routing). Ahead of repair_design, a resize in rsz::repair_net_cmd stops the session with a
+# floating-point exception in the legalizer (Opendp::pointOffMacro, both starts of run R4).
+# The nets behind buffers that repair_design put on a listed net are listed too
+# (follow_new_buffers): in R3 its long-wire buffer wire12772 made the net to
+# u_lane6/scan_in[0] anew, 263 um on M4 at 535 ps after routing.
+proc follow_new_buffers {names cells_before} {
+  set found {}
+  set queue $names
+  while {[llength $queue]} {
+    set name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found $name]} {
+      continue
+    }
+    dict set found $name 1
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $cells_before [$inst getName]] || ![[$inst getMaster] isCore]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend queue [[$other getNet] getName]
+        }
+      }
+    }
+  }
+  puts "eco: [dict size $found] nets for the extracted slew repair, [llength $names] listed and the rest behind new buffers"
+  return [dict keys $found]
+}
+
+# The nets between the north and south ports and their buffers are kept from repair
+# (flow/floorplan_cluster.tcl): there
 # an output port's buffer is resized to BUFx6f of its threshold voltage (R2: BUFx2 port
 # buffers of res_data at 370 ps over 146 um to the south edge); an input port's net, which
 # the port itself drives, is counted and left.
