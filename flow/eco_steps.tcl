@@ -43,9 +43,8 @@ proc restore_tech_rc {} {
 # again over the SDC's (run R3) read the hdr_data setup paths at the slow corner about 20 ps
 # better than sign-off; port delays as numbers, one for both corners, read the fast corner's
 # setup and the slow corner's hold of the port paths 200 ps off on R2's final layout. Setting
-# a port delay again over one with a reference register can also crash OpenSTA later (the
-# note in sign-off's sdc.tcl): run R4's first start ended without a message in its global
-# route after doing so. On R2's final layout the register nearest both means lies within
+# a port delay again over one with a reference register is also what sign-off's sdc.tcl warns
+# may crash OpenSTA later. On R2's final layout the register nearest both means lies within
 # 0.5 ps of each, and read sign-off's worst setup at SS 1.6 ps better (-28.9 ps at
 # header_data[72]) and its hold at FF 1.0 ps better (-8.8 ps).
 proc report_references {} {
