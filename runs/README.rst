@@ -37,6 +37,8 @@ T6T top     grt       663f272  -35.2     -90.2    +10.0 0    n/a          85,996
 T9  top     grt       663f272  -13.2     -13.2    +10.0 0    n/a          85,996     n/a
 R2  top     route     9703cf3  -71.8     -11,568  -4.2  0    0            85,996     n/a
 R2  top     eco       9703cf3  -43.5     -1,400   -1.6  0    0            85,996     n/a
+R3  top     eco       901c038  -66.0     -631     -5.7  0    0            85,996     n/a
+R4  top     eco       7e53bc1  -66.7     -474     -6.5  0    0            85,996     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -83,7 +85,13 @@ routing at 663f272 (partition views with the input slew limit, port buffers back
 pins and the spine trunk); both rows are the flow's estimates at the end of global routing,
 and neither was routed (r18). R2 is release 1.0 started again at 9703cf3; its first row is
 the ECO session's extraction of the routed top before repair, its second that session's
-extraction after the ECO's repair and routing, each with the router's final count (r19). The top's
+extraction after the ECO's repair and routing, each with the router's final count (r19). R3
+is the top's ECO stage with the steps on the extracted timing (useful skew, extracted slew
+repair, the fast corner's port reference register), run by ``make`` on a copy of R2's build
+from R2's main route; its row is sign-off's slack and electrical checks on its final layout
+(``--only slack,electrical``) with the ECO router's count (r20). R4 is the same with the
+reference register taken on the extracted parasitics, 15 ps of hold kept at skewed registers
+and the nets behind new repair buffers in the slew repair (r20). The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -115,6 +123,8 @@ something:
   (T6G) and the spine clock trunk (T6T, T9)
 - ``r19_release_trunk_pass.rst``: release 1.0 at 9703cf3 (R2), the ECO router's full-route
   fallback and the partition's trunk pass (L3T)
+- ``r20_eco_on_extracted_timing.rst``: the ECO's useful skew, extracted slew repair and port
+  reference register (runs R3 and R4), and its scaled wire model in its own extraction
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The
