@@ -95,7 +95,20 @@ foreach net [$block getNets] {
   $net setRCgraph 0
   $net setWireOrdered 0
 }
-read_parasitics $out/5_3_eco_before.spef
+# With ECO_PORT_SPACING set, the north and south port nets are routed with that many times the
+# M7 spacing (flow/eco_steps.tcl, space_port_nets), and every step of the repair times them
+# without the coupling of their old routes (spef_uncoupled).
+set port_nets {}
+set repair_spef $out/5_3_eco_before.spef
+if {[info exists ::env(ECO_PORT_SPACING)]} {
+  set port_nets [space_port_nets $::env(ECO_PORT_SPACING)]
+  set repair_spef $out/5_3_eco_before_spaced.spef
+  spef_uncoupled $out/5_3_eco_before.spef $port_nets $repair_spef
+}
+proc read_repair_parasitics {} {
+  read_parasitics $::repair_spef
+}
+read_repair_parasitics
 
 # Margins
 # ECO_SETUP_MARGIN (ps, default 5), ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, default 0)
@@ -255,7 +268,17 @@ foreach master $partition_masters {
 # routed partition of run L2 it added 243 buffers and changed 725 nets, and the detailed
 # router stopped in its third pass on a scan pin with no access point inside its window
 # (DRT-1231).
-read_parasitics $out/5_3_eco_before.spef
+# With ECO_ROUTE_SLEW set, the nets whose global routes, estimated, exceed the slew limit less
+# the margin join the extracted slew repair's list: the routing pass follows these routes, not
+# the routed wires that were extracted, and in run R4 it took the net to u_lane7/scan_in[1]
+# along the spine's edge on 177 um of M2 behind one BUFx16f (326 ps at TT), where R2 had it
+# on M6 and M4.
+if {[info exists ::env(ECO_ROUTE_SLEW)] && [info exists ::env(ECO_SLEW_WIRE_UM)]} {
+  estimate_parasitics -global_routing
+  set route_slew_nets [extracted_slew_nets [kit_slew_limit [lindex $::corners 0]] $slew_margin "global routes"]
+  set slew_nets [lsort -unique [concat $slew_nets $route_slew_nets]]
+}
+read_repair_parasitics
 est::set_parasitics_src global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[info exists ::env(ECO_SLEW_WIRE_UM)]} {
@@ -276,7 +299,7 @@ proc worst_setup {} {
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {![dict size [lindex [find_changes] 1]]} {
-  read_parasitics $out/5_3_eco_before.spef
+  read_repair_parasitics
   puts [format "eco: setup %.1f ps on extracted parasitics after the first round" [worst_setup]]
   if {[worst_setup] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap

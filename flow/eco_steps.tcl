@@ -78,7 +78,7 @@ proc kit_slew_limit {corner} {
 # BUFx16f, 700 ps at u_lane6/scan_in[0]; BUFx2 port buffers at 370 ps). The nets whose loads
 # (or driver) exceed the slew limit less the margin on the extracted parasitics are listed here, and each
 # is repaired on its own after repair_design (repair_extracted_slew).
-proc extracted_slew_nets {limit margin_percent} {
+proc extracted_slew_nets {limit margin_percent {source "extracted parasitics"}} {
   set nets {}
   set pins 0
   set clock_nets 0
@@ -101,7 +101,7 @@ proc extracted_slew_nets {limit margin_percent} {
       lappend nets [get_full_name $net]
     }
   }
-  puts "eco: [llength $nets] data nets over the slew limit of $limit less $margin_percent% on the extracted parasitics, $clock_nets clock nets left to the tree ($pins load pins read)"
+  puts "eco: [llength $nets] data nets over the slew limit of $limit less $margin_percent% on the $source, $clock_nets clock nets left to the tree ($pins load pins read)"
   return $nets
 }
 
@@ -337,4 +337,68 @@ proc apply_skew {candidates cell rounds min_step} {
   } else {
     puts "eco: no clock pin takes a later clock"
   }
+}
+
+# Spaced routes for the north and south port nets
+# Each north or south port reaches its buffer at the spine's edge over about 80 um of M7
+# across a partition. The ECO's routing pass (ECO_ROUTE_ATTEMPTS=1) routes every net afresh
+# on the repair's global routes, and in run R4 it put nz_tdata[12] on the M7 track beside
+# nz_tdata[18] the whole way: 9.3 fF of coupling on a net of 20.9 fF, where R2's route had
+# 0.7 fF, and the port pin's delay at SS rose from 33.6 to 82.1 ps; hdr_data[65]'s rose from
+# 41.6 to 123.4 ps (10.5 against 30.2 fF), on the top's worst path (-66.7 ps, +54.0 ps in R2).
+# A non-default rule with `multiplier` times the M7 spacing keeps the tracks beside each such
+# net free; every other layer keeps its own width and spacing. Returns the nets.
+proc space_port_nets {multiplier} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set rule [$block findNonDefaultRule port_spaced]
+  if {$rule eq "NULL"} {
+    create_ndr -name port_spaced -spacing [list M1:M6 *1 M7 *$multiplier M8:M9 *1] -width {M1:M9 *1}
+    set rule [$block findNonDefaultRule port_spaced]
+  }
+  set nets {}
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    if {[$box yMax] >= [$die yMax] || [$box yMin] <= [$die yMin]} {
+      $net setNonDefaultRule $rule
+      lappend nets [$net getName]
+    }
+  }
+  puts "eco: [llength $nets] north and south port nets routed with $multiplier times the M7 spacing"
+  return $nets
+}
+
+# The extracted parasitics with the named nets' coupling capacitance left out of their own
+# D_NET sections (a copy of the SPEF), for the spaced port nets: their extraction holds the
+# coupling of routes that the routing pass replaces. R2's nz_tdata[222] had 17.1 fF and hold
+# at FF of +14.8 ps; after R4's routing it had 9.6 fF and -6.5 ps, where R4's repair, on R2's
+# extraction, had read +10 ps. Their wires and ground capacitance stay, since the spaced
+# route runs the same way down M7. (Timing them on their global routes instead does not
+# serve: read_spef drops every estimate, and est::estimate_parasitic_net crashed on the
+# partition.) A net that is not found fails.
+proc spef_uncoupled {spef names out} {
+  set list [file rootname $out].nets
+  set stream [open $list w]
+  puts $stream [join $names "\n"]
+  close $stream
+  exec awk {
+    NR == FNR { listed[$0] = 1; next }
+    /^\*NAME_MAP/ { map = 1 }
+    /^\*(PORTS|D_NET)/ { map = 0 }
+    map && NF == 2 && ($2 in listed) { id[$1] = 1 }
+    $1 == "*D_NET" { inside = ($2 in id); if (inside) found++ }
+    inside && $1 == "*CAP" { caps = 1 }
+    inside && $1 == "*RES" { caps = 0 }
+    $1 == "*END" { inside = 0; caps = 0 }
+    inside && caps && NF == 4 { dropped++; next }
+    { print }
+    END {
+      if (found != length(listed)) { print "spef_uncoupled: " found " of " length(listed) " nets found" > "/dev/stderr"; exit 1 }
+      print "spef_uncoupled: " dropped " coupling capacitances left out on " found " nets" > "/dev/stderr"
+    }
+  } $list $spef > $out 2>@ stderr
 }
