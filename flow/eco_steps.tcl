@@ -359,7 +359,8 @@ proc space_port_nets {multiplier} {
   set nets {}
   foreach term [$block getBTerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    # A port that nothing inside reads (hdr_data[59] to [63] and [123] to [127]) has no wire.
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || ![llength [$net getITerms]]} {
       continue
     }
     set box [[lindex [$term getBPins] 0] getBBox]
