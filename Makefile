@@ -194,12 +194,13 @@ TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 CLOCK_TRUNK=1 GRT_ADJUS
 # most 100 um, gives registers with room a later clock by up to 50 ps (flow/eco_steps.tcl),
 # repairs hold with 10 ps of margin, and routes in one full pass (release 1.0 stopped twice on
 # DRT-1231 in its incremental passes, 32 minutes each). That pass routes every net afresh on
-# the repair's global routes, so the north and south port nets get three times the M7 spacing
-# and are timed on their global routes, and nets whose global routes read over the slew limit
-# join the slew repair (run R4's worst setup and slew came from routes that it changed).
+# the repair's global routes, except that the port nets keep their wires, and nets whose
+# global routes read over the slew limit join the slew repair (run R4's worst setup and slew
+# came from routes that it changed; ECO_PORT_SPACING, spaced port nets instead of kept ones,
+# made the router too slow in run R5).
 TOP_ECO_ENV := RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 PORT_BUFFER_MAX_DX=10 \
   GRT_ITERATIONS=30 ECO_PORT_REFERENCES=1 ECO_SLEW_WIRE_UM=100 ECO_SKEW_MAX_PS=50 ECO_HOLD_MARGIN=10 ECO_ROUTE_ATTEMPTS=1 \
-  ECO_PORT_SPACING=3 ECO_ROUTE_SLEW=1
+  ECO_KEEP_PORT_WIRES=1 ECO_ROUTE_SLEW=1
 
 $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
 

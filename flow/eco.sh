@@ -39,10 +39,15 @@ for round in $(seq 1 "$rounds"); do
   rm -f "$free" "$level/5_3_eco.odb"
   all=0
   routed=0
-  for attempt in $(seq 1 "$attempts"); do
+  # ECO_KEEP_PORT_WIRES=1: the full pass keeps the port nets' wires (flow/eco_route.tcl); a
+  # stop on a pin then gives one more attempt, a plain full pass.
+  keep=${ECO_KEEP_PORT_WIRES:-0}
+  tries=$attempts
+  [ "$keep" != 1 ] || tries=$((attempts + 1))
+  for attempt in $(seq 1 "$tries"); do
     log=$logs/5_3_eco${suffix}_route_$attempt.log
     [ "$attempt" -lt "$attempts" ] || all=1
-    if env INPUT="$level/5_3_eco_repair.odb" FREE_PINS="$free" FREE_ALL=$all \
+    if env INPUT="$level/5_3_eco_repair.odb" FREE_PINS="$free" FREE_ALL=$all KEEP_PORT_WIRES=$keep \
          openroad -no_init -exit -log "$log" flow/eco_route.tcl > /dev/null; then
       grep -h '^eco:' "$log"
       routed=1
@@ -52,6 +57,11 @@ for round in $(seq 1 "$rounds"); do
     if [ -z "$pin" ]; then
       tail -n 30 "$log"
       exit 1
+    fi
+    if [ "$all" = 1 ] && [ "$keep" = 1 ]; then
+      echo "eco: routing attempt $attempt stopped at $pin (DRT-1231) with the port wires kept; a plain full pass follows"
+      keep=0
+      continue
     fi
     if [ "$all" = 1 ]; then
       echo "eco.sh: the router stopped at $pin with every signal net freed" >&2

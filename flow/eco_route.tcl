@@ -73,15 +73,34 @@ if {[info exists ::env(FREE_PINS)] && [file exists $::env(FREE_PINS)]} {
 # Last attempt (FREE_ALL=1): every signal net loses its wires and keeps its global-routing
 # guides, so that the router connects each pin afresh. It costs a full detailed route but
 # cannot meet a kept wire that ends outside a pin's access points.
+#
+# With KEEP_PORT_WIRES=1, the nets of the ports keep the wires that the repair left on them
+# (those whose cells did not change). The full pass of run R4 routed the north and south port
+# nets afresh onto neighbouring M7 tracks across the partitions, with twice the capacitance of
+# R2's wires that its repair had timed (runs/r21); a non-default rule with three times the M7
+# spacing on them (ECO_PORT_SPACING, run R5) made the router's first pass take 60 minutes
+# instead of 17 and its second over 100. flow/eco.sh starts a plain full pass if the router
+# stops on a pin with the port wires kept.
 if {[info exists ::env(FREE_ALL)] && $::env(FREE_ALL)} {
+  set keep_ports [expr {[info exists ::env(KEEP_PORT_WIRES)] && $::env(KEEP_PORT_WIRES)}]
   set freed 0
+  set kept_ports 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
+    if {$keep_ports && [llength [$net getBTerms]]} {
+      incr kept_ports
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr freed
   }
-  puts "eco: last attempt, all $freed routed signal nets lose their wires and keep their guides"
+  if {$keep_ports} {
+    puts "eco: full pass, $freed routed signal nets lose their wires and keep their guides; $kept_ports port nets keep their wires"
+  } else {
+    puts "eco: last attempt, all $freed routed signal nets lose their wires and keep their guides"
+  }
 }
 
 # Nets without wires
