@@ -215,3 +215,12 @@ Release 1.0 (R2) stays the release. The next fixes that the paths point to:
 - a later tree tap for the compaction's header registers (they sit 64 ps early at the tree,
   not through the ECO);
 - a second ECO round (``ECO_ROUNDS=2``) on the extracted result.
+
+Corrections
+===========
+
+Record r21 corrects two readings above. The 64 ps between ``header_data[60]``'s clock and
+the reference register's are mostly the SDC's derates (the capture clock early, the
+reference late, and no common-path credit on a port path); without them the register is
+17.4 ps before the reference. The hold misses on the value-skid registers come from the
+coupling of their port nets, which R4's full routing pass rerouted next to each other.

@@ -110,5 +110,20 @@ ps: the skid registers' input paths as a spaced route will give them. The setup 
 estimate ended at +15.3 ps and the hold repair's at +10.0 ps (25 buffers). The 82 input port
 nets on the global-route list are port nets, which no repair may buffer.
 
-The routing pass is slower with the rule: its first pass took 60 minutes (33,454
-violations), where R4's took 17 minutes (31,688).
+The routing pass was far slower with the rule: its first pass took 60 minutes (33,454
+violations), where R4's took 17 minutes (31,688), and its second had run over 100 minutes
+(R4's: 20) when R5 was stopped, at 00:19 UTC on 27 December, 2 hours 40 minutes into the
+routing session, without a routed database. So R5 has no result. At that rate the pass would
+not have ended within the session; the rule stays in flow/eco_steps.tcl and is off.
+
+The fix that replaces it (commit 8ed87de)
+=========================================
+
+R2's port wires were good ones (the table above), and the repair timed them. With
+``ECO_KEEP_PORT_WIRES=1`` the full routing pass frees every signal net except the nets of
+the ports, which keep the wires that the repair left on them (a port net whose buffer the
+repair changed, or whose M1 or M2 shapes touch a changed cell, has lost its wires and is
+routed afresh). A router stop on a pin with those wires kept (DRT-1231, whose cause is
+unknown, r19) makes flow/eco.sh start a plain full pass. The repair then times the port nets
+on R2's extraction as before (``spef_uncoupled`` serves only the spaced nets), and the
+global-route slew list stays on.
