@@ -26,7 +26,7 @@ OPENROAD_COMMON := flow/common.tcl $(KIT)/stamp
 openroad = env $(3) openroad -no_init -exit -log $(2) $(1) > /dev/null || { tail -n 30 $(2); exit 1; }
 
 .PHONY: all signoff lane-final cluster-final lane cluster lane-synth lane-place lane-views cluster-synth cluster-place \
-        lane-depth-count ci ci-flow ci-lane ci-early check-floorplan rules clean FORCE
+        lane-depth-count ci ci-flow ci-lane ci-early check-floorplan mutant-proofs rules clean FORCE
 
 all: lane-final cluster-final views
 
@@ -148,7 +148,7 @@ $(1)/5_2_route.odb: $(1)/stamps/route.sha
 # Timing ECO on the routed database: repair on extracted parasitics at both corners, then
 # incremental placement (flow/eco.tcl) and routing of what changed (flow/eco_route.tcl),
 # driven by flow/eco.sh.
-$(1)/stamps/eco.sha: $(1)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_steps.tcl flow/eco_route.tcl flow/edge_pins.tcl flow/port_buffers.tcl $(3) $(OPENROAD_COMMON) FORCE
+$(1)/stamps/eco.sha: $(1)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_steps.tcl flow/eco_route.tcl flow/far_contacts.py flow/edge_pins.tcl flow/port_buffers.tcl $(3) $(OPENROAD_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2) $(8)
 
 $(1)/5_3_eco.odb: $(1)/stamps/eco.sha
@@ -192,15 +192,17 @@ TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 CLOCK_TRUNK=1 GRT_ADJUS
 # The ECO also times the ports against the reference register of the extracted layout,
 # repairs the nets that extraction shows over the slew limit with wires of at
 # most 100 um, gives registers with room a later clock by up to 50 ps (flow/eco_steps.tcl),
-# repairs hold with 10 ps of margin, and routes in one full pass (release 1.0 stopped twice on
-# DRT-1231 in its incremental passes, 32 minutes each). That pass routes every net afresh on
-# the repair's global routes, except that the port nets keep their wires, and nets whose
-# global routes read over the slew limit join the slew repair (run R4's worst setup and slew
-# came from routes that it changed; ECO_PORT_SPACING, spaced port nets instead of kept ones,
+# repairs hold with 10 ps of margin, and routes only what the repair changed, so that every
+# other net keeps the wire that the repair timed. The nets whose wires meet a pin far from its
+# access point are routed again as well, since such a wire stopped release 1.0's incremental
+# passes with DRT-1231. Should the router still stop, a full pass follows that routes every net
+# afresh on the repair's global routes but keeps the port nets' wires, and nets whose global
+# routes read over the slew limit join the slew repair (run R4's worst setup and slew came from
+# routes that a full pass changed; ECO_PORT_SPACING, spaced port nets instead of kept ones,
 # made the router too slow in run R5).
 TOP_ECO_ENV := RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 PORT_BUFFER_MAX_DX=10 \
-  GRT_ITERATIONS=30 ECO_PORT_REFERENCES=1 ECO_SLEW_WIRE_UM=100 ECO_SKEW_MAX_PS=50 ECO_HOLD_MARGIN=10 ECO_ROUTE_ATTEMPTS=1 \
-  ECO_KEEP_PORT_WIRES=1 ECO_ROUTE_SLEW=1
+  GRT_ITERATIONS=30 ECO_PORT_REFERENCES=1 ECO_SLEW_WIRE_UM=100 ECO_SKEW_MAX_PS=50 ECO_HOLD_MARGIN=10 ECO_ROUTE_ATTEMPTS=2 \
+  ECO_FREE_FAR_UM=0.3 ECO_KEEP_PORT_WIRES=1 ECO_ROUTE_SLEW=1
 
 $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
 
@@ -338,6 +340,11 @@ check-floorplan: $(LANE_PLACED) $(RULES)/partition.tcl
 ci-early: $(LANE_PLACED) $(LANE_VIEWS)/spmv_lane.lef $(TOP)/1_synth.v
 	signoff run signoff/spmv_lane.toml --early $(LANE_PLACED)
 	signoff run signoff/spmv_cluster.toml --early $(TOP)/1_synth.v -D lane_views=$(LANE_VIEWS)
+
+# Reset proofs of the two lost-reset mutants that survive sign-off, about 35 s. Work files go
+# to MUTANT_PROOF_DIR (default /tmp/spmv_mutant_proofs).
+mutant-proofs:
+	python3 tests/formal/reset_flush.py
 
 clean:
 	rm -rf $(LANE) $(TOP) $(RULES) $(KIT)

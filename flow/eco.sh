@@ -4,15 +4,17 @@
 # Usage: env STAGE-SETTINGS bash flow/eco.sh LEVEL-FOLDER
 # The stage settings are those of the level's back end (OUT, RULES, SDC, CORNERS, ...).
 #
-# The detailed router can stop with DRT-1231 when a kept wire ends on a pin whose access
-# points all lie outside the router's window (run T5's first ECO, in pass 1). The routing
-# session then starts again from the repaired database, with the nets of the cells near
-# that pin freed as well (flow/eco_route.tcl). Its last attempt of ECO_ROUTE_ATTEMPTS, or the
-# next one after a stop at a pin already freed, frees every signal net and keeps the guides
-# (FREE_ALL=1), a full detailed route. The default of 2 goes straight to that after the first
-# stop: on the top the stops fall at scattered pins, one a session, and a plain check route of
-# an untouched routed partition stopped so too, so freeing the pins one by one cost about 40
-# minutes a stop (release 1.0). Any other failure ends the stage at once.
+# The detailed router stops with DRT-1231 when a kept wire touches a pin inside a worker's box
+# while each of that pin's access points lies outside it. A wire that lands on a long pin (the
+# M2 bar of a scan flop's SE) about 1 um from its access point does that wherever a worker
+# boundary falls between the two: a plain check route of the untouched routed partition
+# stopped so at u_queue.element[4][31]'s SE, 0.96 um from its access point, and with the
+# nets of such contacts freed (ECO_FREE_FAR_UM, flow/far_contacts.py) it did not. Should an
+# attempt still stop, the next starts again from the repaired database with the nets of the
+# cells near that pin freed as well (flow/eco_route.tcl). The last attempt of
+# ECO_ROUTE_ATTEMPTS, or the next one after a stop at a pin already freed, frees every signal
+# net and keeps the guides (FREE_ALL=1), a full detailed route. Any other failure ends the
+# stage at once.
 # MARKERS names the router's violation report whose nets the repair routes again.
 set -eo pipefail
 level=$1
@@ -44,10 +46,20 @@ for round in $(seq 1 "$rounds"); do
   keep=${ECO_KEEP_PORT_WIRES:-0}
   tries=$attempts
   [ "$keep" != 1 ] || tries=$((attempts + 1))
+  # ECO_FREE_FAR_UM: an attempt that keeps wires first frees the nets whose wires meet a pin
+  # farther than this from its access point (flow/far_contacts.py), the cause of DRT-1231.
+  far=$reports/eco_far_nets.txt
+  rm -f "$far"
   for attempt in $(seq 1 "$tries"); do
     log=$logs/5_3_eco${suffix}_route_$attempt.log
     [ "$attempt" -lt "$attempts" ] || all=1
-    if env INPUT="$level/5_3_eco_repair.odb" FREE_PINS="$free" FREE_ALL=$all KEEP_PORT_WIRES=$keep \
+    if [ "$all" != 1 ] && [ -n "${ECO_FREE_FAR_UM:-}" ] && [ ! -f "$far" ]; then
+      openroad -python -exit -log "$logs/5_3_eco${suffix}_far.log" flow/far_contacts.py \
+        "$level/5_3_eco_repair.odb" "$ECO_FREE_FAR_UM" "$far" > /dev/null \
+        || { tail -n 30 "$logs/5_3_eco${suffix}_far.log"; exit 1; }
+      grep -h '^eco:' "$logs/5_3_eco${suffix}_far.log"
+    fi
+    if env INPUT="$level/5_3_eco_repair.odb" FREE_PINS="$free" FREE_NETS="$far" FREE_ALL=$all KEEP_PORT_WIRES=$keep \
          openroad -no_init -exit -log "$log" flow/eco_route.tcl > /dev/null; then
       grep -h '^eco:' "$log"
       routed=1

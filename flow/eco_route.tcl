@@ -70,6 +70,26 @@ if {[info exists ::env(FREE_PINS)] && [file exists $::env(FREE_PINS)]} {
   puts "eco: $freed nets on $cells cells near [llength $pins] pins without an access point lose their wires"
 }
 
+# Nets whose wires meet a pin far from its access point (FREE_NETS, from flow/far_contacts.py)
+# lose their wires too, so that no kept wire leads the router to such a pin.
+if {!([info exists ::env(FREE_ALL)] && $::env(FREE_ALL)) && [info exists ::env(FREE_NETS)] && [file exists $::env(FREE_NETS)]} {
+  set stream [open $::env(FREE_NETS)]
+  set names [lsearch -all -inline -not [split [read $stream] "\n"] ""]
+  close $stream
+  set freed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 125 "eco route: no net $name in the repaired database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "eco: $freed of [llength $names] nets with far pin contacts lose their wires"
+}
+
 # Last attempt (FREE_ALL=1): every signal net loses its wires and keeps its global-routing
 # guides, so that the router connects each pin afresh. It costs a full detailed route but
 # cannot meet a kept wire that ends outside a pin's access points.
