@@ -33,6 +33,7 @@ run flow taskset -c 8-13 make ci-flow THREADS=6 &
   for bench in fp32 lane ring compaction crossbar top roundtrip; do
     run "unit_$bench" taskset -c 14 "tests/unit/$bench/run.sh"
   done
+  run mutant_proofs taskset -c 14 env MUTANT_PROOF_DIR="$out/mutant_proofs" make mutant-proofs
 ) &
 
 wait
