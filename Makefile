@@ -193,7 +193,7 @@ TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 CLOCK_TRUNK=1 GRT_ADJUS
 # repairs the nets that extraction shows over the slew limit with wires of at
 # most 100 um, gives registers with room a later clock by up to 50 ps (flow/eco_steps.tcl),
 # repairs hold with 10 ps of margin, and routes only what the repair changed, so that every
-# other net keeps the wire that the repair timed. The nets whose wires meet a pin far from its
+# other net keeps the wire that the repair timed. The nets whose wires meet a pin away from its
 # access point are routed again as well, since such a wire stopped release 1.0's incremental
 # passes with DRT-1231. Should the router still stop, a full pass follows that routes every net
 # afresh on the repair's global routes but keeps the port nets' wires, and nets whose global
@@ -202,7 +202,7 @@ TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 CLOCK_TRUNK=1 GRT_ADJUS
 # made the router too slow in run R5).
 TOP_ECO_ENV := RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 PORT_BUFFER_MAX_DX=10 \
   GRT_ITERATIONS=30 ECO_PORT_REFERENCES=1 ECO_SLEW_WIRE_UM=100 ECO_SKEW_MAX_PS=50 ECO_HOLD_MARGIN=10 ECO_ROUTE_ATTEMPTS=2 \
-  ECO_FREE_FAR_UM=0.3 ECO_KEEP_PORT_WIRES=1 ECO_ROUTE_SLEW=1
+  ECO_FREE_FAR_UM=0.3 ECO_FREE_BAR_UM=0.05 ECO_KEEP_PORT_WIRES=1 ECO_ROUTE_SLEW=1
 
 $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
 

@@ -8,8 +8,10 @@
 # while each of that pin's access points lies outside it. A wire that lands on a long pin (the
 # M2 bar of a scan flop's SE) about 1 um from its access point does that wherever a worker
 # boundary falls between the two: a plain check route of the untouched routed partition
-# stopped so at u_queue.element[4][31]'s SE, 0.96 um from its access point, and with the
-# nets of such contacts freed (ECO_FREE_FAR_UM, flow/far_contacts.py) it did not. Should an
+# stopped so at u_queue.element[4][31]'s SE, 0.96 um from its access point. With the nets of
+# contacts over 0.3 um freed it stopped in its third pass at an SI 0.063 um from it, and with
+# those over 0.05 um on M2 bars freed as well it ran to 0 violations (flow/far_contacts.py,
+# ECO_FREE_FAR_UM and ECO_FREE_BAR_UM). Should an
 # attempt still stop, the next starts again from the repaired database with the nets of the
 # cells near that pin freed as well (flow/eco_route.tcl). The last attempt of
 # ECO_ROUTE_ATTEMPTS, or the next one after a stop at a pin already freed, frees every signal
@@ -46,8 +48,9 @@ for round in $(seq 1 "$rounds"); do
   keep=${ECO_KEEP_PORT_WIRES:-0}
   tries=$attempts
   [ "$keep" != 1 ] || tries=$((attempts + 1))
-  # ECO_FREE_FAR_UM: an attempt that keeps wires first frees the nets whose wires meet a pin
-  # farther than this from its access point (flow/far_contacts.py), the cause of DRT-1231.
+  # ECO_FREE_FAR_UM and ECO_FREE_BAR_UM: an attempt that keeps wires first frees the nets whose
+  # wires meet a pin farther than these from its access point (flow/far_contacts.py), the
+  # cause of DRT-1231; the second holds for pins with an M2 bar.
   far=$reports/eco_far_nets.txt
   rm -f "$far"
   for attempt in $(seq 1 "$tries"); do
@@ -55,7 +58,7 @@ for round in $(seq 1 "$rounds"); do
     [ "$attempt" -lt "$attempts" ] || all=1
     if [ "$all" != 1 ] && [ -n "${ECO_FREE_FAR_UM:-}" ] && [ ! -f "$far" ]; then
       openroad -python -exit -log "$logs/5_3_eco${suffix}_far.log" flow/far_contacts.py \
-        "$level/5_3_eco_repair.odb" "$ECO_FREE_FAR_UM" "$far" > /dev/null \
+        "$level/5_3_eco_repair.odb" "$ECO_FREE_FAR_UM" "${ECO_FREE_BAR_UM:-$ECO_FREE_FAR_UM}" "$far" > /dev/null \
         || { tail -n 30 "$logs/5_3_eco${suffix}_far.log"; exit 1; }
       grep -h '^eco:' "$logs/5_3_eco${suffix}_far.log"
     fi

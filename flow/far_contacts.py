@@ -1,24 +1,26 @@
-# Nets whose routed wire meets a cell pin far from the pin's access point
+# Nets whose routed wire meets a cell pin away from the pin's access point
 #
-# Usage: openroad -python -exit flow/far_contacts.py DATABASE LIMIT_UM NET_LIST
+# Usage: openroad -python -exit flow/far_contacts.py DATABASE LIMIT_UM BAR_LIMIT_UM NET_LIST
 #
-# The detailed router reads a kept wire that touches a pin as a connection to that pin, and
-# then looks for the pin's access points inside its worker's box. Where the wire lands on a
-# long pin (the M2 bar of a scan flop's SE, the output of a wide buffer) far from every
-# access point, a worker boundary between the two stops the whole run with DRT-1231. Only
-# the preferred access point is stored in the database, so a contact farther than LIMIT_UM
-# from it is counted as far; the router may know a nearer one.
+# The detailed router reads a kept wire or via that ends on a pin as a connection to that pin,
+# and then looks for the pin's access points inside its worker's box. Where the wire lands on
+# the pin away from every access point, a worker boundary between the two stops the whole run
+# with DRT-1231. Only the preferred access point is stored in the database, so a contact
+# farther than LIMIT_UM from it is counted, or farther than BAR_LIMIT_UM on a pin with an M2
+# bar (a scan flop's D, SI and SE), where wires of the same net run along the bar.
 import math
 import sys
 
 import odb
 
-database, limit_um, net_list = sys.argv[1], float(sys.argv[2]), sys.argv[3]
+database, net_list = sys.argv[1], sys.argv[4]
+limit_um, bar_limit_um = float(sys.argv[2]), float(sys.argv[3])
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 limit = limit_um * dbu
+bar_limit = bar_limit_um * dbu
 
 path_ops = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
             odb.dbWireDecoder.VWIRE)
@@ -106,15 +108,17 @@ for net in block.getNets():
             transform.apply(point)
             points.append((point.x(), point.y()))
         contacts = []
+        shapes = pin_shapes(iterm, transform)
+        bar = any(shape[0] == "M2" for shape in shapes)
         for name, xl, yl, xh, yh in rects:
-            for pin_layer, pxl, pyl, pxh, pyh in pin_shapes(iterm, transform):
+            for pin_layer, pxl, pyl, pxh, pyh in shapes:
                 if name == pin_layer and xl < pxh and pxl < xh and yl < pyh and pyl < yh:
                     contacts.append((max(xl, pxl), max(yl, pyl), min(xh, pxh), min(yh, pyh)))
         if not contacts:
             continue
         contacts_read += 1
         nearest = min(distance(box, point) for box in contacts for point in points)
-        if nearest > limit:
+        if nearest > (bar_limit if bar else limit):
             far_pins += 1
             far_nets.add(net.getName())
             key = inst.getMaster().getName() + "/" + iterm.getMTerm().getName()
@@ -126,5 +130,5 @@ with open(net_list, "w") as stream:
     for name in sorted(far_nets):
         stream.write(name + "\n")
 common = ", ".join("%s %d" % item for item in sorted(masters.items(), key=lambda item: -item[1])[:4])
-print("eco: %d of %d pin contacts lie over %.2f um from the access point, on %d nets (%s)"
-      % (far_pins, contacts_read, limit_um, len(far_nets), common))
+print("eco: %d of %d pin contacts lie over %.2f um (%.2f um on M2 bars) from the access point, on %d nets (%s)"
+      % (far_pins, contacts_read, limit_um, bar_limit_um, len(far_nets), common))
