@@ -57,8 +57,9 @@ for round in $(seq 1 "$rounds"); do
     log=$logs/5_3_eco${suffix}_route_$attempt.log
     [ "$attempt" -lt "$attempts" ] || all=1
     if [ "$all" != 1 ] && [ -n "${ECO_FREE_FAR_UM:-}" ] && [ ! -f "$far" ]; then
-      openroad -python -exit -log "$logs/5_3_eco${suffix}_far.log" flow/far_contacts.py \
-        "$level/5_3_eco_repair.odb" "$ECO_FREE_FAR_UM" "${ECO_FREE_BAR_UM:-$ECO_FREE_FAR_UM}" "$far" > /dev/null \
+      # Python's output bypasses openroad's log, so the log is its standard output
+      openroad -python -exit flow/far_contacts.py "$level/5_3_eco_repair.odb" "$ECO_FREE_FAR_UM" \
+        "${ECO_FREE_BAR_UM:-$ECO_FREE_FAR_UM}" "$far" > "$logs/5_3_eco${suffix}_far.log" 2>&1 \
         || { tail -n 30 "$logs/5_3_eco${suffix}_far.log"; exit 1; }
       grep -h '^eco:' "$logs/5_3_eco${suffix}_far.log"
     fi
