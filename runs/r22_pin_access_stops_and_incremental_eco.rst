@@ -1,0 +1,69 @@
+=====================================================================================
+r22: why the router stops on DRT-1231, and the top's ECO routing only what it changed
+=====================================================================================
+
+Since run T5, the ECO's detailed router has stopped with DRT-1231 (a pin without an access
+point) at scattered register pins, two to three times a run at the top, and so did a plain
+check route of an untouched routed partition. Release 1.0 therefore gave up on incremental
+routing, and from run R3 on the top's ECO routed every net afresh in one full pass. Record
+r21 showed what that costs: the full pass rerouted nets whose extracted wires the repair had
+timed, and R4's worst setup and hold paths came from those new routes. This record finds the
+cause of the stop, removes it, and covers run R7, a rebuild of both levels from an empty
+build folder whose top ECO routes only what its repair changed.
+
+The cause
+=========
+
+The router splits the die into workers. A worker collects each net whose kept wire ends or
+has a via on a cell pin inside the worker's box, and then adds that pin's access points that
+lie inside the same box; where none does, it stops the whole run with DRT-1231. A wire
+normally ends on an access point, so the two fall together. It can, however, end elsewhere on
+the pin's metal: a scan flop's D, SI and SE pins have a one-micron M2 bar, and the scan-enable
+and chain nets run M2 wires along it. A worker boundary between such a contact and every
+access point of the pin then stops the router, in whichever pass first puts a boundary there.
+
+The partition shows it in three minutes. A check route of the rebuilt partition's routed
+database at four threads, with nothing changed, stops in its first pass::
+
+    [ERROR DRT-1231] Pin u_queue.element\[4\]\[31\]$_DFF_P_/SE does not have access point
+
+That pin's only stored access point is on M1 at the bar's east end (x = 32.913 um), and its
+net's wire meets the bar at x = 31.909 to 31.955 um, 0.96 um away. The same stop comes from
+the main route's database, before fill, so fill plays no part.
+
+The fix (flow/far_contacts.py)
+==============================
+
+Before an incremental routing attempt, the ECO frees every net whose wire meets a cell pin
+farther from the pin's stored access point than 0.3 um, or 0.05 um on a pin with an M2 bar.
+The router then routes those nets afresh, to access points that it chooses, with the nets
+that the repair changed. Only the preferred access point is stored in the database, so the
+limits count some contacts that sit on another access point; they cost a reroute, not a stop.
+The check routes of the partition (four threads, each from the routed partition):
+
+======================================= ============ ===================================
+nets freed                              freed nets   result
+======================================= ============ ===================================
+none                                    0            DRT-1231 in pass 0 (SE above)
+contacts over 0.3 um                    688          DRT-1231 in pass 2, at
+                                                     ``u_mul.s1_row[86]``'s SI, whose
+                                                     contact lies 0.063 um from it
+contacts over 0.3 um, or 0.05 um on an  3,955        0 violations after pass 3, 1,335 s
+M2 bar
+======================================= ============ ===================================
+
+Of the partition's 75,498 pin contacts, 6,339 lie past those limits, most on scan flops (SE
+2,455, SI 1,868, D 1,404). The top's ECO now tries an incremental attempt first
+(``ECO_ROUTE_ATTEMPTS=2``, ``ECO_FREE_FAR_UM=0.3``, ``ECO_FREE_BAR_UM=0.05``), and falls
+back on the full pass with the port wires kept (r21) should the router still stop.
+
+The whole stage (flow/eco.sh with the top's routing settings) on a copy of the rebuilt
+partition, whose repair changes nothing, freed the same 3,955 nets and routed them::
+
+    eco: 6339 of 75498 pin contacts lie over 0.30 um (0.05 um on M2 bars) from the access point, on 3955 nets (SDFHx1_ASAP7_75t_L/SE 2455, SDFHx1_ASAP7_75t_L/SI 1868, SDFHx1_ASAP7_75t_L/D 1404, BUFx8_ASAP7_75t_L/Y 107)
+    eco: 3955 of 3955 nets with far pin contacts lose their wires
+    eco: after SS setup 12.5 ps, tns 0.0 ps, hold 27.5 ps
+    eco: after FF setup 171.9 ps, tns 0.0 ps, hold 5.2 ps
+    eco: 0 router violations, 1347 s
+
+The partition's own flow leaves these settings off, since its repair has nothing to route.
