@@ -39,6 +39,9 @@ R2  top     route     9703cf3  -71.8     -11,568  -4.2  0    0            85,996
 R2  top     eco       9703cf3  -43.5     -1,400   -1.6  0    0            85,996     n/a
 R3  top     eco       901c038  -66.0     -631     -5.7  0    0            85,996     n/a
 R4  top     eco       7e53bc1  -66.7     -474     -6.5  0    0            85,996     n/a
+R5  top     eco       aec89de  n/a       n/a      n/a   0    n/a          85,996     n/a
+R7  top     route     bfb1aa8  -58.2     -6,624   -4.2  0    0            85,996     n/a
+R7  top     eco       bfb1aa8  -35.5     -122     +0.2  0    0            85,996     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -91,7 +94,16 @@ repair, the fast corner's port reference register), run by ``make`` on a copy of
 from R2's main route; its row is sign-off's slack and electrical checks on its final layout
 (``--only slack,electrical``) with the ECO router's count (r20). R4 is the same with the
 reference register taken on the extracted parasitics, 15 ps of hold kept at skewed registers
-and the nets behind new repair buffers in the slew repair (r20). The top's
+and the nets behind new repair buffers in the slew repair (r20). R5 is the same ECO on a copy
+of R2's build with the north and south port nets spaced; it was stopped in its routing pass
+and has no figures (r21). R6, the same with the port nets' wires kept, ended unfinished in its
+routing pass when its machine was replaced. R7 is both levels rebuilt from an empty build
+folder on the new machine, ``make signoff THREADS=8`` in a clean clone whose ECO routes only
+what its repair changed and the nets of pins met away from their access points (r22); its
+rows are its ECO session's extraction before repair and after its routing, each with the
+router's final count. Its ECO read the same figures on its main route as R4's ECO read on
+R2's (-58.2 ps and -6,624.2 ps at SS, -4.2 ps hold at FF), so the rebuild repeated R2's
+layout to that point. The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -125,6 +137,10 @@ something:
   fallback and the partition's trunk pass (L3T)
 - ``r20_eco_on_extracted_timing.rst``: the ECO's useful skew, extracted slew repair and port
   reference register (runs R3 and R4), and its scaled wire model in its own extraction
+- ``r21_eco_full_route_causes.rst``: what the ECO's full routing pass changed in R4, and the
+  spaced port nets of R5
+- ``r22_pin_access_stops_and_incremental_eco.rst``: the cause of the router's DRT-1231 stops,
+  and the rebuild R7 whose ECO routes only what it changed
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The

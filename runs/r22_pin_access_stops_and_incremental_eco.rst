@@ -67,3 +67,43 @@ partition, whose repair changes nothing, freed the same 3,955 nets and routed th
     eco: 0 router violations, 1347 s
 
 The partition's own flow leaves these settings off, since its repair has nothing to route.
+
+Run R7 (commit bfb1aa8)
+=======================
+
+R7 rebuilds both levels from an empty build folder, on a new machine, in a clean clone: the
+partition and the top to its main route first (``make lane-final
+build/spmv_cluster/5_2_route.odb THREADS=8``, started at 8ed87de, whose scripts for those
+stages are bfb1aa8's), then ``make signoff THREADS=8`` at bfb1aa8, with the partition's ECO,
+which changed nothing, kept (``-o build/spmv_lane/5_3_eco.odb``). The partition came out with
+L3's figures (ECO extraction: setup +12.5 ps at SS, hold +5.1 ps at FF), and the top's ECO
+read on the main route exactly what R4's read on R2's::
+
+    eco: before SS setup -58.2 ps, tns -6624.2 ps, hold 5.1 ps
+    eco: before FF setup 109.4 ps, tns 0.0 ps, hold -4.2 ps
+    eco: 456 skew buffers (BUFx2_ASAP7_75t_L) on 390 clock pins, later by 0.7 to 44.1 ps at the slow corner; 118 short of their aim (118 stopped by their room), 9 past their room
+    eco: 1073 cells added, 1 removed, 108 resized, 86 swapped in place, 0 moved
+    eco: wires put back on 57599 nets, 5208 nets to route
+    eco: 14146 of 187770 pin contacts lie over 0.30 um (0.05 um on M2 bars) from the access point, on 8781 nets (SDFHx1_ASAP7_75t_L/SI 4965, SDFHx1_ASAP7_75t_L/SE 4690, SDFHx1_ASAP7_75t_L/D 2837, AOI21x1_ASAP7_75t_R/Y 357)
+    eco: 8781 of 8781 nets with far pin contacts lose their wires
+
+The repair's own estimate ended as R4's did (setup -10.7 ps at ``u_lane7/scan_in[1]``, a path
+that the flow times with the scan enable free, hold +10.0 ps with 26 buffers). The router
+then routed about 14,000 of the top's 63,000 nets in its first attempt, without a stop: 48,763
+violations after pass 0 (25 minutes), 5,888 after pass 1, 89 after pass 5, 10 from pass 10 to
+12 and 0 after pass 13, in 107 minutes, where R4's full pass took 71::
+
+    eco: after SS setup -35.5 ps, tns -122.0 ps, hold 24.3 ps
+    eco: after FF setup 149.1 ps, tns 0.0 ps, hold 0.2 ps
+    eco: after 1 slew and 0 capacitance violators
+    eco: 0 router violations, 6423 s
+
+A one-corner OpenSTA session on the ECO's database and extraction with the committed SDC
+(scan enable held, as sign-off holds it) reads the same -35.5 ps at SS, on 18 endpoints: the
+crossbar's bank registers (``bank_half[0]`` -35.5 ps, ``bank_word[9]`` -22.3, ``[12]``
+-19.5, ``[15]`` -15.0, ``[13]`` -9.4, ``[3]`` -7.6) and three header registers behind
+``hdr_data`` ports at -3.0 ps or better. The port paths that set R4's worst (-66.7 ps) now
+pass. The worst path runs from ``u_lane6/req_entry[5]`` through three BUFx6f buffers and the
+crossbar's arbiter into a BUFx10 that drives 23.0 fF to ``bank_half[0]`` (20.2 ps of wire
+delay); that last net is one of the 8,781 that were freed for their pin contacts, so its
+route is new and was not what the repair timed.
