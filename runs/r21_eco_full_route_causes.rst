@@ -129,8 +129,8 @@ on R2's extraction as before (``spef_uncoupled`` serves only the spaced nets), a
 global-route slew list stays on.
 
 R6, that ECO on a copy of R2's build in a clean clone of 8ed87de, repeated R4's repair (setup
-estimate -10.7 ps, hold +10.0 ps, 1,073 cells added) and reported ``56860 nets lose wires;
-739 port nets keep their wires`` at the start of its routing pass, whose first pass ended
+estimate -10.7 ps, hold +10.0 ps, 1,073 cells added). Its routing pass freed 56,860 nets and
+kept the wires of 739 port nets, and its first pass ended
 after 20 minutes with 31,825 violations. The run ended unfinished when its machine was
 replaced, so R6 has no result. Record r22 finds the cause of the DRT-1231 stops that had made
 the full pass necessary, and its rebuild R7 routes incrementally instead.
