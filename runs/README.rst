@@ -42,6 +42,7 @@ R4  top     eco       7e53bc1  -66.7     -474     -6.5  0    0            85,996
 R5  top     eco       aec89de  n/a       n/a      n/a   0    n/a          85,996     n/a
 R7  top     route     bfb1aa8  -58.2     -6,624   -4.2  0    0            85,996     n/a
 R7  top     eco       bfb1aa8  -35.5     -122     +0.2  0    0            85,996     n/a
+R7  top     sign-off  bfb1aa8  -35.5     -122     -0.5  0    0            85,996     163,412
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -101,7 +102,8 @@ routing pass when its machine was replaced. R7 is both levels rebuilt from an em
 folder on the new machine, ``make signoff THREADS=8`` in a clean clone whose ECO routes only
 what its repair changed and the nets of pins met away from their access points (r22); its
 rows are its ECO session's extraction before repair and after its routing, each with the
-router's final count. Its ECO read the same figures on its main route as R4's ECO read on
+router's final count, and its third is sign-off's figures (TNS from the ECO's extraction, DRC
+the ECO router's count). Its ECO read the same figures on its main route as R4's ECO read on
 R2's (-58.2 ps and -6,624.2 ps at SS, -4.2 ps hold at FF), so the rebuild repeated R2's
 layout to that point. The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided

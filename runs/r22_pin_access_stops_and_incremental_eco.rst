@@ -107,3 +107,47 @@ pass. The worst path runs from ``u_lane6/req_entry[5]`` through three BUFx6f buf
 crossbar's arbiter into a BUFx10 that drives 23.0 fF to ``bank_half[0]`` (20.2 ps of wire
 delay); that last net is one of the 8,781 that were freed for their pin contacts, so its
 route is new and was not what the repair timed.
+
+Sign-off of R7
+==============
+
+``make signoff`` then ran sign-off and the own checks on both final layouts (05:42 to 06:43
+UTC)::
+
+    SIGNOFF PASS spmv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN spmv_cluster (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+    fail setup/func/SS: -0.03549 ns (at least 0), u_lane6/req_entry[5] to u_crossbar/bank_half[0]$_DFF_P_/D; 16 of 18225 endpoints miss, by 0.1222 ns in all
+    fail hold/func/FF: -0.000469 ns (at least 0), nz_tdata[96] to u_compaction.u_value_skid.spare_data[96]$_DFF_P_/D; 2 of 18219 endpoints miss, by 0.000784 ns in all
+    fail slew/func/SS: 1 pins over; worst u_lane6/scan_in[0] 0.5519 ns (at most 0.32)
+
+=============================== =============== =============== ===============
+top, sign-off                   R2 (release)    R4 (7e53bc1)    R7 (bfb1aa8)
+=============================== =============== =============== ===============
+setup at SS, worst              -43.5 ps        -66.7 ps        -35.5 ps
+endpoints missing, total        113, -1.31 ns   29, -0.47 ns    16, -0.12 ns
+hold at FF, worst               -9.9 ps (40)    -6.5 ps (5)     -0.5 ps (2)
+slew pins at SS / TT / FF       13 / 5 / 5      3 / 1 / 1       1 / 1 / 1
+ECO routing                     3 attempts      full pass, 71   incremental, 107
+                                                minutes         minutes
+DRC, LVS, routing, IR           pass            not run         pass
+flat timing setup, hold         -128.3, -7.2 ps not run         -100.6, -3.3 ps
+=============================== =============== =============== ===============
+
+The top's record check passed with the recorded figures of R2, so ``runs/signoff.csv`` stays
+as it is. Of the own checks, the compliance reports fail on clock trunk wire (partition 44.2
+um on 31 of 58 trunk nets, as before; top 707.2 um on 166 of 338, the ECO's skew buffers
+adding trunk nets) and flat timing fails on ``scan_in[12]`` into ``u_lane6`` (-100.6 ps at SS,
+the net of the slew pin, 258 um from one BUFx16f at x = 54 um) and on hold at FF (-3.3 ps);
+the scan shift, four-state reset, layout figures (SLVT 9.60% at the top), planted compliance
+and round-trip checks pass. Flat timing reads the crossbar's worst bank register at -14.8 ps,
+where sign-off's views read -35.5 ps.
+
+What failed or was left:
+
+- The freeing of nets with far contacts costs some accuracy: the worst path's last net is one
+  of them. The limits were set on the partition, where they removed every stop; at the top
+  they freed 8,781 nets, and the first pass met 48,763 violations among the kept wires, which
+  made the incremental route slower than R4's full one.
+- The slew pin ``u_lane6/scan_in[0]`` passed in R4 with the same repair; why R7's routing of
+  that net differs has not been read.
+- A second ECO round on R7's extracted result (``ECO_ROUNDS=2``) has not been run.
