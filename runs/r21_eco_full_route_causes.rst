@@ -1,6 +1,6 @@
-=======================================================================
+========================================================================
 r21: what the ECO's full routing pass changed, spaced port nets (run R5)
-=======================================================================
+========================================================================
 
 This record reads run R4's final layout against release 1.0's (run R2) to find why R4's worst
 setup, hold and slew fell where they did, corrects two readings of record r20, and covers run
