@@ -151,3 +151,6 @@ What failed or was left:
 - The slew pin ``u_lane6/scan_in[0]`` passed in R4 with the same repair; why R7's routing of
   that net differs has not been read.
 - A second ECO round on R7's extracted result (``ECO_ROUNDS=2``) has not been run.
+
+R7's final top, drawn by ``flow/picture.py`` from its final layout (cells coloured by unit, as
+in the README's picture of R2), is ``runs/pictures/cluster_eco_r7.png``.
