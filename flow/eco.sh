@@ -30,10 +30,14 @@ attempts=${ECO_ROUTE_ATTEMPTS:-2}
 # ECO_ROUNDS (default 1) runs the repair and routing again on the routed result, with the
 # extraction of the previous round's routing: a net that a round's repair made (a long
 # repair buffer's wire on M4 in release 1.0) is seen only once it is routed.
+# ECO_FIRST_ROUND (default 1) resumes at a later round: INPUT is then the routed result of the
+# round before, as the stage wrote it, and the router's report of that round is read.
 rounds=${ECO_ROUNDS:-1}
+first=${ECO_FIRST_ROUND:-1}
 input=$INPUT
 markers=$reports/route_drc.rpt
-for round in $(seq 1 "$rounds"); do
+[ "$first" = 1 ] || markers=$reports/eco_drc.rpt
+for round in $(seq "$first" "$rounds"); do
   suffix=$([ "$round" = 1 ] && echo "" || echo "_r$round")
   [ "$round" = 1 ] || echo "eco: round $round"
   env INPUT="$input" MARKERS="$markers" openroad -no_init -exit -log "$logs/5_3_eco$suffix.log" flow/eco.tcl > /dev/null \
