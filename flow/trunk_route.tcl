@@ -375,7 +375,32 @@ if {[info exists ::env(FREE_PINS)] && [file exists $::env(FREE_PINS)]} {
   }
   close $stream
 }
-set rerouted [concat $off $freed]
+
+# FREE_NETS names a file of nets (one a line) whose wires meet a pin away from its access
+# point (flow/far_contacts.py). Such a kept wire stops the router with DRT-1231 even when
+# its type is FIXED, so those nets are routed again as well, without rings of their own.
+set far_freed {}
+if {[info exists ::env(FREE_NETS)] && [file exists $::env(FREE_NETS)]} {
+  set stream [open $::env(FREE_NETS)]
+  set listed [lsearch -all -inline -not [split [read $stream] "\n"] ""]
+  close $stream
+  set trunk_ids [dict create]
+  foreach net [concat $off $freed] {
+    dict set trunk_ids [$net getId] 1
+  }
+  foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 133 "trunk_route: no net $name in the database"
+    }
+    if {![dict exists $trunk_ids [$net getId]]} {
+      dict set trunk_ids [$net getId] 1
+      lappend far_freed $net
+    }
+  }
+}
+set ringed [concat $off $freed]
+set rerouted [concat $ringed $far_freed]
 
 # Fixed wiring
 # Every other net's wire is marked FIXED for the pass. The router then neither rips it up
@@ -393,19 +418,30 @@ foreach net [$block getNets] {
 }
 
 # Obstructions
-# Around each pin of the nets rerouted, M2 to M4 are blocked in a ring (0.9 um,
+# Around each pin of the trunk nets, the layers below the trunk are blocked in a ring (0.9 um,
 # TRUNK_RING_UM) outside a window (0.45 um, TRUNK_WINDOW_UM), 0.05 um inside the pin access
 # that flow/compliance.py allows, so that via enclosures stay within it. On M2 the ring leaves
 # every other pin open, so that no access point of a fixed net lies under it. Each
 # obstruction costs the router memory (96,000 of them took it from 8.3 to 10.3 GB), so M3
 # and M4 get plain rings.
+# Inside a ring, the pins of the far-contact nets keep a smaller window (0.15 um,
+# TRUNK_FREE_WINDOW_UM), room for a via stack up through the ring. With the trunk's own
+# window they opened most of each ring in the partition, where scan flops crowd round the
+# clock buffers.
 set window [expr {round(([info exists ::env(TRUNK_WINDOW_UM)] ? $::env(TRUNK_WINDOW_UM) : 0.45) * $units)}]
 set holes {}
+foreach net $ringed {
+  set holes [concat $holes [pin_windows $net $window]]
+}
+set open_windows $holes
+set free_window [expr {round(([info exists ::env(TRUNK_FREE_WINDOW_UM)] ? $::env(TRUNK_FREE_WINDOW_UM) : 0.15) * $units)}]
+foreach net $far_freed {
+  set open_windows [concat $open_windows [pin_windows $net $free_window]]
+}
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set holes [concat $holes [pin_windows $net $window]]
 }
 set ring [expr {round(([info exists ::env(TRUNK_RING_UM)] ? $::env(TRUNK_RING_UM) : 0.9) * $units)}]
 set die [$block getDieArea]
@@ -414,7 +450,7 @@ foreach hole $holes {
   lassign $hole x1 y1 x2 y2
   set area [list [expr {max($x1 - $ring, [$die xMin])}] [expr {max($y1 - $ring, [$die yMin])}] \
     [expr {min($x2 + $ring, [$die xMax])}] [expr {min($y2 + $ring, [$die yMax])}]]
-  set windows [overlapping $area $holes]
+  set windows [overlapping $area $open_windows]
   foreach rect [cover $area [concat $windows [overlapping $area [nearby_pins $area]]]] {
     lappend obstructions [odb::dbObstruction_create $block [lindex $access_layers 0] {*}$rect]
   }
@@ -424,8 +460,9 @@ foreach hole $holes {
     }
   }
 }
-puts "trunk_route: [llength $off] trunk nets and [llength $freed] freed nets rerouted under\
-  [llength $obstructions] obstructions around [llength $holes] pins, [llength $fixed] nets fixed"
+puts "trunk_route: [llength $off] trunk nets, [llength $freed] nets of stopped pins and\
+  [llength $far_freed] far-contact nets rerouted under [llength $obstructions] obstructions\
+  around [llength $holes] pins, [llength $fixed] nets fixed"
 
 # Routing
 # One detailed route a session: a second call in the same session keeps the router's own
