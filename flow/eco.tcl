@@ -297,6 +297,13 @@ report_stage "before setup repair"
 proc worst_setup {} {
   return [tcl::mathfunc::min {*}[lmap name $::corners { sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] max] }]]
 }
+# The setup repair's buffer removal took out the buffers that the extracted slew repair had
+# put on u_lane6/scan_in[0]'s 264 um net, whose global route read fast, and after routing the
+# pin read 620 ps (run R8). Those buffers are held while setup is repaired.
+set held_buffers [expr {[info exists ::slew_buffers] ? [get_cells -quiet $::slew_buffers] : {}}]
+if {[llength $held_buffers]} {
+  set_dont_touch $held_buffers
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {![dict size [lindex [find_changes] 1]]} {
   read_repair_parasitics
@@ -304,6 +311,10 @@ if {![dict size [lindex [find_changes] 1]]} {
   if {[worst_setup] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
   }
+}
+if {[llength $held_buffers]} {
+  unset_dont_touch $held_buffers
+  puts "eco: [llength $held_buffers] slew repair buffers held through the setup repair, [llength [get_cells -quiet $::slew_buffers]] kept"
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 

@@ -152,6 +152,10 @@ proc follow_new_buffers {names cells_before} {
 proc repair_extracted_slew {names max_length_um slew_margin cap_margin} {
   set block [ord::get_db_block]
   set before [llength [$block getInsts]]
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
   set repaired 0
   set resized 0
   set inputs 0
@@ -180,6 +184,7 @@ proc repair_extracted_slew {names max_length_um slew_margin cap_margin} {
     incr repaired
   }
   puts "eco: $repaired nets repaired for extracted slew with wires of at most $max_length_um um, [expr {[llength [$block getInsts]] - $before}] cells added; $resized output port buffers resized to BUFx6f, $inputs input port nets left"
+  set ::slew_buffers [lmap inst [$block getInsts] { expr {[dict exists $existing [$inst getName]] ? [continue] : [$inst getName]} }]
 }
 
 # Useful skew
