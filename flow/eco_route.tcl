@@ -43,8 +43,11 @@ if {[info exists ::env(FREE_PINS)] && [file exists $::env(FREE_PINS)]} {
     lappend windows [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
       [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
   }
+  # Port nets keep their wires: in run R9 the 40 hdr_data port nets near a stopped pin lost
+  # them, and their new routes cost the header registers up to 53 ps.
   set freed 0
   set cells 0
+  set port_nets_kept [dict create]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set near 0
@@ -61,13 +64,18 @@ if {[info exists ::env(FREE_PINS)] && [file exists $::env(FREE_PINS)]} {
     incr cells
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
       }
+      if {[llength [$net getBTerms]]} {
+        dict set port_nets_kept [$net getName] 1
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr freed
     }
   }
-  puts "eco: $freed nets on $cells cells near [llength $pins] pins without an access point lose their wires"
+  puts "eco: $freed nets on $cells cells near [llength $pins] pins without an access point lose their wires, [dict size $port_nets_kept] port nets keep theirs"
 }
 
 # Nets whose wires meet a pin far from its access point (FREE_NETS, from flow/far_contacts.py)
