@@ -43,6 +43,8 @@ R5  top     eco       aec89de  n/a       n/a      n/a   0    n/a          85,996
 R7  top     route     bfb1aa8  -58.2     -6,624   -4.2  0    0            85,996     n/a
 R7  top     eco       bfb1aa8  -35.5     -122     +0.2  0    0            85,996     n/a
 R7  top     sign-off  bfb1aa8  -35.5     -122     -0.5  0    0            85,996     163,412
+R8  top     eco       3da5fd4  -20.8     -24      -0.7  0    0            85,996     n/a
+R8  top     sign-off  3da5fd4  -20.8     -24      -1.4  0    0            85,996     163,605
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -105,7 +107,10 @@ rows are its ECO session's extraction before repair and after its routing, each 
 router's final count, and its third is sign-off's figures (TNS from the ECO's extraction, DRC
 the ECO router's count). Its ECO read the same figures on its main route as R4's ECO read on
 R2's (-58.2 ps and -6,624.2 ps at SS, -4.2 ps hold at FF), so the rebuild repeated R2's
-layout to that point. The top's
+layout to that point. R8 is a second ECO round (``ECO_ROUNDS=2``, resumed at round 2 with
+``ECO_FIRST_ROUND=2``) on R7's routed ECO result; its first row is the round's extraction
+after its routing, its second sign-off's figures from ``make signoff`` in a clean clone of
+3da5fd4 whose build folder held R7's partition and R8's ECO result (r23). The top's
 slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -143,6 +148,9 @@ something:
   spaced port nets of R5
 - ``r22_pin_access_stops_and_incremental_eco.rst``: the cause of the router's DRT-1231 stops,
   and the rebuild R7 whose ECO routes only what it changed
+- ``r23_second_eco_rounds.rst``: the second and third ECO rounds (R8, R9), the slew buffers
+  that the setup repair removed, and the trunk nets that global routing puts below their
+  layers
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The
