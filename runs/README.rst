@@ -157,3 +157,5 @@ all eleven checks in about 11 minutes; sign-off's function checks passed at both
 CI run of commit 849cc30 passed all eleven in about 35 minutes, at a lower priority beside
 T6's ECO at twelve threads. The CI run of commit 81cc9a6 passed all eleven in about 26
 minutes, beside T6E's sign-off.
+The CI run of commit 0fafe3a (clean clone, empty HOME, with a global-routing test of the top
+beside it) passed all twelve checks, the mutant proofs among them, in 627 seconds.

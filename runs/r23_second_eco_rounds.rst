@@ -186,7 +186,10 @@ routing, which means a new main route of the top. A global route of the same tre
 with every non-clock net marked special, so that only the clock nets were routed, still left
 12 trunk nets with 230.3 um of guides below M6 (and 7,490.9 um on M6 and M7). Competition
 with the signal nets is therefore about half of it, and the rest is there with the clock
-nets alone. What fills M6 and M7 where those 12 nets lie (the partitions' M6 obstructions,
+nets alone. Nine of those 12 are the result and row FIFOs' entry clocks (a clock gate to
+its two buffers, 9 to 25 um below M6 each, at x = 284 to 341 um in the spine), the others
+two tap nets (``clknet_4_5_0_clktrunk_core_tap_2_clk`` 41.0 um, ``clknet_3_1_0...tap_7``
+33.1 um) and one gate feed. What fills M6 and M7 where they lie (the partitions' M6 obstructions,
 the power straps and the reserved M7 tracks are candidates), and why the router leaves the
 range rather than detour within it, has not been read.
 
