@@ -159,3 +159,4 @@ T6's ECO at twelve threads. The CI run of commit 81cc9a6 passed all eleven in ab
 minutes, beside T6E's sign-off.
 The CI run of commit 0fafe3a (clean clone, empty HOME, with a global-routing test of the top
 beside it) passed all twelve checks, the mutant proofs among them, in 627 seconds.
+The CI run of commit 818d132 passed all twelve in 680 seconds.

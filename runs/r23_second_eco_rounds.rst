@@ -189,9 +189,16 @@ with the signal nets is therefore about half of it, and the rest is there with t
 nets alone. Nine of those 12 are the result and row FIFOs' entry clocks (a clock gate to
 its two buffers, 9 to 25 um below M6 each, at x = 284 to 341 um in the spine), the others
 two tap nets (``clknet_4_5_0_clktrunk_core_tap_2_clk`` 41.0 um, ``clknet_3_1_0...tap_7``
-33.1 um) and one gate feed. What fills M6 and M7 where they lie (the partitions' M6 obstructions,
-the power straps and the reserved M7 tracks are candidates), and why the router leaves the
-range rather than detour within it, has not been read.
+33.1 um) and one gate feed. Giving M6 and M7 their whole capacity as well (no layer
+adjustment there) left 8 of them below M6 (145.3 um), so the capacity that the adjustment
+keeps back is not the cause. The power grid is: the top's M6 straps run the whole width of
+the die in VSS and VDD pairs every 5.4 um, each pair 0.672 um tall (for example y = 99.096 to
+99.768 um), more than a 0.57 um gcell, so at least one gcell row in every 5.4 um (about one in ten) has no free M6 track, and
+M7 runs vertically. ``u_result.u_fifo.g_entry[10].entry_clk`` (y = 99.2 to 100.3 um) and
+``[9]`` (98.7 to 99.8) lie on the pair at y = 99.1, and their 23 um horizontal runs went to
+M4. A trunk net's horizontal run that the two-dimensional stage puts in such a row can only
+be assigned below M6. The fix belongs to the next main route: keep the trunk's cells off the
+strap rows, or space the pairs so that no gcell row loses all of M6.
 
 The trunk pass with freed nets
 ------------------------------
