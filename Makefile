@@ -202,8 +202,10 @@ TOP_BACK_ENV = $(TOP_ENV) CORNERS="SS FF" HOLD_MARGIN=10 CLOCK_TRUNK=1 GRT_ADJUS
 # made the router too slow in run R5). A second round repairs on the extraction of the first
 # round's routing, where the nets that it routed afresh show their real wires (run R8; a third
 # round, R9, lost setup). A stop on DRT-1231 is first met by freeing the nets near the pin,
-# port nets aside.
-TOP_ECO_ENV := ECO_ROUNDS=2 RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 PORT_BUFFER_MAX_DX=10 \
+# port nets aside. A closing round then swaps threshold voltages for setup, repairs the
+# extracted slew violators and hold, and routes only the nets that these change (flow/eco.sh,
+# ECO_CLOSE).
+TOP_ECO_ENV := ECO_ROUNDS=2 ECO_CLOSE=1 RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 PORT_BUFFER_MAX_DX=10 \
   GRT_ITERATIONS=30 ECO_PORT_REFERENCES=1 ECO_SLEW_WIRE_UM=100 ECO_SKEW_MAX_PS=50 ECO_HOLD_MARGIN=10 ECO_ROUTE_ATTEMPTS=3 \
   ECO_FREE_FAR_UM=0.3 ECO_FREE_BAR_UM=0.05 ECO_KEEP_PORT_WIRES=1 ECO_ROUTE_SLEW=1
 

@@ -122,6 +122,22 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
+# The closing round (ECO_CLOSING=1, flow/eco.sh) changes as little as it can on a routed result
+# that is close to its targets: it repairs the extracted slew violators as every round does,
+# then setup by threshold-voltage swaps alone, which keep every wire (swap_vt_for_setup in
+# flow/eco_steps.tcl), then hold; with no useful skew, setup repair by buffers or resizing,
+# or slew repair on global routes. Its margins, ECO_CLOSE_SETUP_MARGIN and
+# ECO_CLOSE_HOLD_MARGIN (ps, default 5 each), are smaller than the rounds': in run R8 the
+# round's own extraction after its routing read sign-off's setup to 0.1 ps (-20.8 ps) and
+# its hold 0.7 ps better (-0.7 against -1.4 ps). Its routing pass frees no other nets
+# (flow/eco.sh).
+set closing [expr {[info exists ::env(ECO_CLOSING)] && $::env(ECO_CLOSING)}]
+if {$closing} {
+  set setup_margin [expr {[info exists ::env(ECO_CLOSE_SETUP_MARGIN)] ? $::env(ECO_CLOSE_SETUP_MARGIN) : 5}]
+  set hold_margin [expr {[info exists ::env(ECO_CLOSE_HOLD_MARGIN)] ? $::env(ECO_CLOSE_HOLD_MARGIN) : 5}]
+  puts "eco: closing round, setup by threshold voltage to $setup_margin ps, hold to $hold_margin ps"
+}
+
 # Steps on the extracted timing (flow/eco_steps.tcl), each taken where the level sets it:
 # ECO_PORT_REFERENCES times the ports against the reference register of the extracted layout
 # (the constraints are read here),
@@ -139,7 +155,7 @@ if {[info exists ::env(ECO_SLEW_WIRE_UM)]} {
   set slew_nets [extracted_slew_nets [kit_slew_limit [lindex $::corners 0]] $slew_margin]
 }
 set skew_registers {}
-if {[info exists ::env(ECO_SKEW_MAX_PS)]} {
+if {[info exists ::env(ECO_SKEW_MAX_PS)] && !$closing} {
   # Needs of less than 8 ps are left to the repair; a BUFx2 step is about 22 ps at the slow
   # corner and 0.7 times that at the fast one (on R2's final layout: 20.3 to 22.6 ps for the
   # first buffer); each register keeps 15 ps of hold at the fast corner (run R3 kept 5 ps,
@@ -163,19 +179,7 @@ foreach net [$block getNets] {
 
 # Changes since the snapshot: counts of cells added, removed, resized, swapped and moved, and
 # the nets that lose their wires. A cell swapped for one of the same layout (another
-# threshold voltage) keeps its wires.
-proc same_layout {old new} {
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    return 0
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL" || [[$mterm getBBox] ll] ne [[$other getBBox] ll] || [[$mterm getBBox] ur] ne [[$other getBBox] ur]} {
-      return 0
-    }
-  }
-  return 1
-}
+# threshold voltage, same_layout in flow/eco_steps.tcl) keeps its wires.
 
 proc find_changes {} {
   set counts [dict create added 0 removed 0 resized 0 swapped 0 moved 0]
@@ -273,13 +277,22 @@ foreach master $partition_masters {
 # the routed wires that were extracted, and in run R4 it took the net to u_lane7/scan_in[1]
 # along the spine's edge on 177 um of M2 behind one BUFx16f (326 ps at TT), where R2 had it
 # on M6 and M4.
-if {[info exists ::env(ECO_ROUTE_SLEW)] && [info exists ::env(ECO_SLEW_WIRE_UM)]} {
+if {[info exists ::env(ECO_ROUTE_SLEW)] && [info exists ::env(ECO_SLEW_WIRE_UM)] && !$closing} {
   estimate_parasitics -global_routing
   set route_slew_nets [extracted_slew_nets [kit_slew_limit [lindex $::corners 0]] $slew_margin "global routes"]
   set slew_nets [lsort -unique [concat $slew_nets $route_slew_nets]]
 }
 read_repair_parasitics
+# The closing round's swaps are timed here on the extracted parasitics alone: once the resizer
+# estimates from global routes, it also times on them each net that a swapped cell touches.
+if {$closing} {
+  swap_vt_for_setup $setup_margin $hold_margin 10
+  report_stage "after the threshold-voltage swaps"
+}
 est::set_parasitics_src global_routing
+# The closing round runs repair_design too: without it ahead, the extracted slew repair's
+# buffer insertion stops the session with a floating-point exception in the legalizer
+# (Opendp::pointOffMacro; run R4, and the first closing round on R8's result).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[info exists ::env(ECO_SLEW_WIRE_UM)]} {
   repair_extracted_slew [follow_new_buffers $slew_nets $cells_before] $::env(ECO_SLEW_WIRE_UM) 50 $cap_margin
@@ -300,21 +313,23 @@ proc worst_setup {} {
 # The setup repair's buffer removal took out the buffers that the extracted slew repair had
 # put on u_lane6/scan_in[0]'s 264 um net, whose global route read fast, and after routing the
 # pin read 620 ps (run R8). Those buffers are held while setup is repaired.
-set held_buffers [expr {[info exists ::slew_buffers] ? [get_cells -quiet $::slew_buffers] : {}}]
-if {[llength $held_buffers]} {
-  set_dont_touch $held_buffers
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-if {![dict size [lindex [find_changes] 1]]} {
-  read_repair_parasitics
-  puts [format "eco: setup %.1f ps on extracted parasitics after the first round" [worst_setup]]
-  if {[worst_setup] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+if {!$closing} {
+  set held_buffers [expr {[info exists ::slew_buffers] ? [get_cells -quiet $::slew_buffers] : {}}]
+  if {[llength $held_buffers]} {
+    set_dont_touch $held_buffers
   }
-}
-if {[llength $held_buffers]} {
-  unset_dont_touch $held_buffers
-  puts "eco: [llength $held_buffers] slew repair buffers held through the setup repair, [llength [get_cells -quiet $::slew_buffers]] kept"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {![dict size [lindex [find_changes] 1]]} {
+    read_repair_parasitics
+    puts [format "eco: setup %.1f ps on extracted parasitics after the first round" [worst_setup]]
+    if {[worst_setup] < $setup_margin} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+    }
+  }
+  if {[llength $held_buffers]} {
+    unset_dont_touch $held_buffers
+    puts "eco: [llength $held_buffers] slew repair buffers held through the setup repair, [llength [get_cells -quiet $::slew_buffers]] kept"
+  }
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 

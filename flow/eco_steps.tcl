@@ -408,3 +408,125 @@ proc spef_uncoupled {spef names out} {
     }
   } $list $spef > $out 2>@ stderr
 }
+
+# Two masters of one layout: same size, and each pin of the first at the same place in the second
+proc same_layout {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [[$mterm getBBox] ll] ne [[$other getBBox] ll] || [[$mterm getBBox] ur] ne [[$other getBBox] ur]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Setup by threshold voltage alone (the closing round, flow/eco.sh)
+# A cell of the kit and its twins of the other threshold voltages share one layout (same size
+# and pins, same_layout), so a swap keeps every wire of the routed
+# database and needs no routing. For each endpoint under the margin at any corner, worst
+# first, the cells of its worst path are tried one at a time, largest stage delay first, at
+# the fastest threshold voltage and then the next: RVT (R) to LVT (L) or SLVT (SL), LVT to
+# SLVT. A swap stays when the endpoint's setup slack gains at least 0.1 ps and the worst hold
+# slack through the cell's output does not fall below hold_keep (or, where it already lay
+# below, does not fall at all); otherwise the cell goes back. Registers, clock network cells,
+# partitions and cells kept from repair are left alone. The kit's excluded cells (read_stage)
+# are excluded by name, and a swap keeps the name but for its threshold voltage, so it cannot
+# bring one in. Passes repeat until no endpoint is under the margin or a pass swaps nothing.
+proc vt_twin {master vt} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base]} {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+  if {$twin eq "NULL" || ![same_layout $master $twin]} {
+    return NULL
+  }
+  return $twin
+}
+
+proc swap_vt_for_setup {margin hold_keep max_passes} {
+  set block [ord::get_db_block]
+  set faster [dict create R {SL L} L {SL} SL {}]
+  set swapped [dict create]
+  set tried 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set ends [lmap path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+      set stages {}
+      set points [get_property $path points]
+      for {set i 1} {$i < [llength $points]} {incr i} {
+        set pin [get_property [lindex $points $i] pin]
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        if {$slash < 0 || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set delay [expr {[get_property [lindex $points $i] arrival] - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+        lappend stages [list [string range $name 0 [expr {$slash - 1}]] $name $delay]
+      }
+      list [get_full_name [get_property $path endpoint]] [lsort -real -decreasing -index 2 $stages]
+    }]
+    if {![llength $ends]} {
+      break
+    }
+    set pass_swaps 0
+    foreach end $ends {
+      lassign $end end_name stages
+      set end_pin [get_pins $end_name]
+      foreach stage $stages {
+        if {[get_property $end_pin slack_max] >= $margin} {
+          break
+        }
+        lassign $stage inst_name out_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || ![[$inst getMaster] isCore] || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_cell 1
+          }
+        }
+        if {$clock_cell || ![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+          continue
+        }
+        set original [$inst getMaster]
+        set out_pin [get_pins $out_name]
+        set setup_before [get_property $end_pin slack_max]
+        set hold_before [get_property $out_pin slack_min]
+        foreach target [dict get $faster $vt] {
+          set twin [vt_twin $original $target]
+          if {$twin eq "NULL"} {
+            continue
+          }
+          incr tried
+          replace_cell $inst_name [$twin getName]
+          set hold_after [get_property $out_pin slack_min]
+          if {[get_property $end_pin slack_max] >= $setup_before + 0.1
+              && ($hold_after >= $hold_keep || $hold_after >= $hold_before)} {
+            set first [expr {[dict exists $swapped $inst_name] ? [lindex [dict get $swapped $inst_name] 0] : [$original getName]}]
+            dict set swapped $inst_name [list $first [$twin getName]]
+            incr pass_swaps
+            break
+          }
+          replace_cell $inst_name [$original getName]
+        }
+      }
+    }
+    puts [format "eco: threshold-voltage pass %d, %d endpoints under %.1f ps, %d cells swapped" $pass [llength $ends] $margin $pass_swaps]
+    if {!$pass_swaps} {
+      break
+    }
+  }
+  set counts [dict create]
+  dict for {name change} $swapped {
+    lassign $change from to
+    regexp {_(R|L|SL)$} $from -> a
+    regexp {_(R|L|SL)$} $to -> b
+    dict incr counts "$a to $b"
+  }
+  puts "eco: [dict size $swapped] cells swapped to a faster threshold voltage ([join [lmap {k v} $counts { format "%s %d" $k $v }] {, }]) of $tried tried"
+  return [dict keys $swapped]
+}
