@@ -99,14 +99,16 @@ Findings
      - * round-trip unit testbench: exactly nine cycles without conflict, and the SRAM read on
          the edge after the top's grant register
        * sign-off's setup check of both levels, which times this path with all others (open
-         at the top in run T6F, by 12.0 ps on the crossbar's bank registers)
+         at the top in run T6F, by 12.0 ps on the crossbar's bank registers; passed at the top
+         in run R10, +6.1 ps)
    * - R8
      - The G8 retire strobe is a sixth spine crossing that the pipeline table left out.
      - minor
      - Shown in the pipeline table as a register-to-register crossing.
      - * sign-off's setup check of the top and the flat timing check, which time the retire
          strobe with all other paths (both open in run T6F, whose worst endpoints are the
-         crossbar's bank registers)
+         crossbar's bank registers; in run R10 sign-off's setup check passes, and flat timing
+         misses only on one scan input path)
    * - R9
      - A lane that wins both requests in one cycle has one return port.
      - minor
@@ -236,4 +238,5 @@ Every test named above was read for the case it covers. The testbench runs are t
 ``tb/runs.txt``, and CI runs them through sign-off's bench check together with the model
 tests and the unit testbenches under ``tests/unit``. The scan shift simulation and the layout figures run on the final layouts under
 ``make signoff``, which also repeats the round-trip testbench. Rows R7, R8, R13, R14 and R17
-rest on layout runs, of which the top's are still open. Row R16 has no test.
+rest on layout runs; the top's sign-off passes in run R10, whose flat timing and trunk
+compliance are still open. Row R16 has no test.

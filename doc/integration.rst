@@ -366,8 +366,15 @@ results are not taken the cluster soon stops taking input.
 Open items
 ==========
 
-- The cluster is not signed off, because its top is not. The partition is signed off in run
-  L3 (SIGNOFF PASS, 28 checks passed) and again in release 1.0 (29 passed).
+- Run R10 (commit fcfb42e, not a release) has SIGNOFF PASS at both levels: the partition with
+  29 checks passed, the top with 30 (setup +6.1 ps at SS, hold +8.8 ps at FF, no pin over a
+  limit). It was made by hand from saved results: a closing ECO round on the routed top of
+  run R8, which had resumed run R7's ECO (``runs/r24_closing_round.rst``). Its flat timing
+  misses setup by 10.1 ps at SS on ``scan_in[13]`` into ``u_lane6``, and its compliance
+  report finds clock trunk wire off its layers at both levels (top 759.7 um on 177 of 359
+  trunk nets, partition 44.2 um). The items below describe release 1.0.
+- In release 1.0 the cluster is not signed off, because its top is not. The partition is
+  signed off in run L3 (SIGNOFF PASS, 28 checks passed) and again in release 1.0 (29 passed).
 - On the top's final layout of release 1.0 (run R2), sign-off's routing, LVS as the kit allows
   it (traced to the cells' pins), DRC (0 judged markers, on 177 of the die's 882 windows),
   static drop, power and clock checks pass, 27 checks in all.

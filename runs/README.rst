@@ -45,6 +45,8 @@ R7  top     eco       bfb1aa8  -35.5     -122     +0.2  0    0            85,996
 R7  top     sign-off  bfb1aa8  -35.5     -122     -0.5  0    0            85,996     163,412
 R8  top     eco       3da5fd4  -20.8     -24      -0.7  0    0            85,996     n/a
 R8  top     sign-off  3da5fd4  -20.8     -24      -1.4  0    0            85,996     163,605
+R10 top     eco       fcfb42e  +6.1      0.0      +8.9  0    0            85,996     n/a
+R10 top     sign-off  fcfb42e  +6.1      0.0      +8.8  0    0            85,996     163,607
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -110,8 +112,13 @@ R2's (-58.2 ps and -6,624.2 ps at SS, -4.2 ps hold at FF), so the rebuild repeat
 layout to that point. R8 is a second ECO round (``ECO_ROUNDS=2``, resumed at round 2 with
 ``ECO_FIRST_ROUND=2``) on R7's routed ECO result; its first row is the round's extraction
 after its routing, its second sign-off's figures from ``make signoff`` in a clean clone of
-3da5fd4 whose build folder held R7's partition and R8's ECO result (r23). The top's
-slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
+3da5fd4 whose build folder held R7's partition and R8's ECO result (r23). R10 is the ECO's
+closing round (``ECO_CLOSE=1``, past the rounds with ``ECO_FIRST_ROUND=3``) on R8's routed
+result; its first row is the round's extraction after its routing, its second sign-off's
+figures (r24), from ``make signoff`` in a clean clone of fcfb42e whose build folder held R7's
+partition and R10's ECO result, and from a second ``signoff run`` of the top in that clone
+once the pending rows that no longer failed were taken out and the slack figures recorded.
+The top's slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
 - ``r01_cycle_model.rst``: the rate at each queue depth and the depth floor
@@ -151,6 +158,8 @@ something:
 - ``r23_second_eco_rounds.rst``: the second and third ECO rounds (R8, R9), the slew buffers
   that the setup repair removed, and the trunk nets that global routing puts below their
   layers
+- ``r24_closing_round.rst``: the ECO's closing round (threshold-voltage swaps, routing of
+  only what changed) on R8's result, and the top's first SIGNOFF PASS (R10)
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The

@@ -5,11 +5,11 @@ spmv_cluster,core_area_um2,85548.4
 spmv_cluster,die_area_um2,85996.3
 spmv_cluster,excepted_endpoints,16711
 spmv_cluster,exceptions,13
-spmv_cluster,hold_slack_ns,-0.001441
+spmv_cluster,hold_slack_ns,0.008834
 spmv_cluster,max_delays_ns,11.111
 spmv_cluster,period_ns,1.111
 spmv_cluster,power_mw,147.158
-spmv_cluster,setup_slack_ns,-0.020817
+spmv_cluster,setup_slack_ns,0.006114
 spmv_cluster,synth_cells,52440
 spmv_cluster,timed_endpoints,44690
 spmv_cluster,wire_length_um,703159
