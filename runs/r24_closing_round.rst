@@ -129,7 +129,11 @@ FAIL above)::
 Flat timing passes hold (+5.1 ps at FF) and every clock target (``core_clk`` skew 77.3 ps over
 the cluster, insertion 547.8 ps at SS); the layout figures give 9.73% SLVT cells at the top.
 Flat timing read the first run's sign-off outputs; the second sign-off run judged the same
-layout and parasitics. The closed layout, coloured by unit, is
+layout and parasitics. ``make views THREADS=4 -o build/spmv_lane/5_3_eco.odb`` in the same
+clone then wrote all eighteen hand-off views of both levels from R10's final layouts
+(15:27 to 15:31 UTC); a first ``make views`` without ``-o`` started the partition's ECO
+again, since ``flow/eco.sh`` and ``flow/eco.tcl`` had changed, and was stopped before it
+wrote anything but its extraction. The closed layout, coloured by unit, is
 ``runs/pictures/cluster_close_r10.png``.
 
 Before and after
@@ -167,9 +171,13 @@ Open
   arc at the partition's ``scan_in[1]`` is a single value taken with no input transition,
   while at the top the pin sees 73.8 ps of slew after 250 um of spine; the partition's first
   cell on the path, a BUFx2 hold buffer, takes 49.3 ps there against 29.4 ps for the next
-  one at 14 ps of input slew (read from the flat report and the view). That accounts for
-  about 20 ps of the 33.2 ps; the rest is not read apart. Views written with the top's input
-  transitions, or a slew target at the partitions' inputs, are not tried.
+  one at 14 ps of input slew (read from the flat report and the view). The partition's SS
+  view written again from the same layout in a scratch session, with the transitions that the
+  top gives the path (``set_input_transition`` 73.8 ps on ``scan_in[1]`` and 25.1 ps on
+  ``core_clk``), has a setup arc of +4.2 ps at that pin instead of -13.7 ps (and a hold arc
+  18.0 ps smaller), 17.8 ps of the 33.2 ps; the rest is not read apart. Views written with
+  the top's input transitions, or a slew target at the partitions' inputs, are not in the
+  flow.
 - The closing round's router reworked a kept trunk net (``clknet_0_clktrunk_core_tap_7_clk``,
   14.5 um off its layers after it, not among R8's twenty largest), and the top's trunk wire
   off M6-M7 rose from 742.5 to 759.7 um. The trunk compliance at both levels stays open for
