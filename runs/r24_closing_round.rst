@@ -175,9 +175,21 @@ Open
   view written again from the same layout in a scratch session, with the transitions that the
   top gives the path (``set_input_transition`` 73.8 ps on ``scan_in[1]`` and 25.1 ps on
   ``core_clk``), has a setup arc of +4.2 ps at that pin instead of -13.7 ps (and a hold arc
-  18.0 ps smaller), 17.8 ps of the 33.2 ps; the rest is not read apart. Views written with
-  the top's input transitions, or a slew target at the partitions' inputs, are not in the
-  flow.
+  18.0 ps smaller), 17.8 ps of the 33.2 ps; the rest is not read apart.
+- A probe of what such views would show at the top, in scratch sessions on R10's final
+  layout: the worst slew at each partition input pin over the eight copies (305 pins, up to
+  251 ps at SS on ``bank_half`` and 125.5 ps on ``scan_in[1]``; ``core_clk`` 25.8 ps) was
+  given to ``flow/views.tcl`` as ``set_input_transition`` lines appended to the partition's
+  functional SDC, for SS and FF, and the top was timed on those views one corner a session.
+  Hold at FF stays +8.8 ps; setup at SS falls from +6.1 to -5.4 ps, on 2 endpoints below 0 and
+  15 below 5 ps: ``u_lane6/scan_in[1]`` (-5.4 ps, the path that flat timing fails) and
+  ``u_crossbar/bank_half[0]`` (-0.5 ps, 6.6 ps lower, since the clock's transition also slows
+  the partition's clock-to-output arcs). The views' arcs are taken at no input transition
+  while their inputs' limit is the kit's 320 ps, so the top is timed optimistically at every
+  partition input. The fix this points to is a transition budget at the partitions' inputs:
+  views characterized at the budget, with the budget as their inputs' max_transition, so that
+  the top's repair keeps each pin under it. It changes the views and needs the top's ECO
+  again, and is not in the flow.
 - The closing round's router reworked a kept trunk net (``clknet_0_clktrunk_core_tap_7_clk``,
   14.5 um off its layers after it, not among R8's twenty largest), and the top's trunk wire
   off M6-M7 rose from 742.5 to 759.7 um. The trunk compliance at both levels stays open for
