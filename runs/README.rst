@@ -170,4 +170,4 @@ The CI run of commit 0fafe3a (clean clone, empty HOME, with a global-routing tes
 beside it) passed all twelve checks, the mutant proofs among them, in 627 seconds.
 The CI run of commit 818d132 passed all twelve in 680 seconds.
 The CI run of commit 4aef9ea passed all twelve in 673 seconds, and that of d90dab4 (R10's
-record) all twelve in 550 seconds.
+record) all twelve in 550 seconds, and that of af785e0 all twelve in 566 seconds.

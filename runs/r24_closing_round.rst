@@ -1,6 +1,6 @@
-===========================================================================
+=====================================================================================
 r24: a closing ECO round at the top: threshold-voltage swaps, routing of what changed
-===========================================================================
+=====================================================================================
 
 R8 left the top 20.8 ps short of setup at SS on 3 endpoints, 1.4 ps short of hold at FF on one
 and one pin over the slew limit (r23). A third full round (R9) showed why more rounds do not
@@ -70,8 +70,8 @@ three of the extracted slew repair (one a net, ``RSZ-0055``) and two hold buffer
 52 nets routed are those of the new cells and 41 neighbours whose M1 or M2 wire crossed them,
 three of them clock leaf and gate nets. The router took 17 minutes for its first pass over
 the die (614 violations), 17 for the second (73) and under a minute each for the five after
-it, and ended at 0 violations; the 8,865 far-contact nets kept the wires that R8 had timed,
-and no attempt stopped on DRT-1231. The whole round took 54 minutes, against R8's 84.
+it, and ended at 0 violations. No far-contact net was freed, so every other net kept the
+wire that the round's extraction had timed, and the router did not stop on DRT-1231. The whole round took 54 minutes, against R8's 84.
 
 Sign-off of R10
 ===============
