@@ -26,7 +26,7 @@ OPENROAD_COMMON := flow/common.tcl $(KIT)/stamp
 openroad = env $(3) openroad -no_init -exit -log $(2) $(1) > /dev/null || { tail -n 30 $(2); exit 1; }
 
 .PHONY: all signoff lane-final cluster-final lane cluster lane-synth lane-place lane-views cluster-synth cluster-place \
-        lane-depth-count ci ci-flow ci-lane ci-early check-floorplan mutant-proofs rules clean FORCE
+        lane-depth-count lane-context ci ci-flow ci-lane ci-early check-floorplan mutant-proofs rules clean FORCE
 
 all: lane-final cluster-final views
 
@@ -213,24 +213,29 @@ $(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$
 
 lane-final: $(LANE)/6_final.gds $(LANE)/views/spmv_lane.lef
 
-# Partition views from the final layout, one Liberty corner a session
-$(LANE)/stamps/views_final.sha: $(LANE)/6_final.odb $(LANE)/6_final.spef flow/views.tcl constraints/spmv_lane.func.sdc $(OPENROAD_COMMON) FORCE
+# Partition views from the final layout, one Liberty corner a session, with their setup arcs
+# taken at the input transitions that the partition sees at the top (LANE_CONTEXT, written by
+# make lane-context from the top's routed layout and committed; flow/views.tcl)
+LANE_CONTEXT := constraints/spmv_lane.context.sdc
+
+$(LANE)/stamps/views_final.sha: $(LANE)/6_final.odb $(LANE)/6_final.spef flow/views.tcl constraints/spmv_lane.func.sdc $(LANE_CONTEXT) $(OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LANE)/views/spmv_lane.lef $(foreach corner,ss tt ff,$(LANE)/views/spmv_lane_$(corner).lib) &: $(LANE)/stamps/views_final.sha
 	for corner in SS TT FF; do \
-	  $(call openroad,flow/views.tcl,$(LANE)/logs/views_final_$$corner.log,$(LANE_ENV) INPUT=$(LANE)/6_final.odb SPEF=$(LANE)/6_final.spef VIEWS=$(LANE)/views CORNER=$$corner); \
+	  $(call openroad,flow/views.tcl,$(LANE)/logs/views_final_$$corner.log,$(LANE_ENV) INPUT=$(LANE)/6_final.odb SPEF=$(LANE)/6_final.spef VIEWS=$(LANE)/views CORNER=$$corner CONTEXT=$(LANE_CONTEXT)); \
 	done
+	grep -h '^views:' $(foreach corner,SS TT FF,$(LANE)/logs/views_final_$(corner).log)
 
 # Partition views for the top, from the placed database; figures that rest on them are estimates
 LANE_VIEWS := $(LANE)/views_placed
 
-$(LANE)/stamps/views.sha: $(LANE)/3_3_place.odb flow/views.tcl constraints/spmv_lane.func.sdc $(OPENROAD_COMMON) FORCE
+$(LANE)/stamps/views.sha: $(LANE)/3_3_place.odb flow/views.tcl constraints/spmv_lane.func.sdc $(LANE_CONTEXT) $(OPENROAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LANE_VIEWS)/spmv_lane.lef: $(LANE)/stamps/views.sha
 	for corner in SS TT FF; do \
-	  $(call openroad,flow/views.tcl,$(LANE)/logs/views_$$corner.log,$(LANE_ENV) INPUT=$(LANE)/3_3_place.odb VIEWS=$(LANE_VIEWS) CORNER=$$corner); \
+	  $(call openroad,flow/views.tcl,$(LANE)/logs/views_$$corner.log,$(LANE_ENV) INPUT=$(LANE)/3_3_place.odb VIEWS=$(LANE_VIEWS) CORNER=$$corner CONTEXT=$(LANE_CONTEXT)); \
 	done
 
 # Cell counts of the lane's first synthesis at each gather queue depth. Only a copy of the
@@ -316,6 +321,13 @@ $(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
 $(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl flow/cts_trunk.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,,$(TOP_ECO_ENV)))
 
 cluster-final: $(TOP)/6_final.gds $(TOP)/6_final.spef
+
+# The partition's input transitions at the top, from the top's final layout, for the views'
+# setup arcs. The file is committed; a new top layout that moves them is written again here
+# by hand, and the partition's views and the top then follow it.
+lane-context: $(TOP)/6_final.odb $(TOP)/6_final.spef
+	$(call openroad,flow/lane_context.tcl,$(TOP)/logs/lane_context.log,$(TOP_ENV) INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef CONTEXT=$(LANE_CONTEXT))
+	grep -h '^lane_context' $(TOP)/logs/lane_context.log
 
 # Sign-off of both levels from their final layouts, and the project's own checks
 signoff: lane-final cluster-final
