@@ -15,7 +15,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+# The two M6 straps of a period lie half a period apart. As a pair 0.096 um apart they covered
+# 0.672 um, more than a 0.57 um gcell row, and left about one row in ten without a free M6
+# track, so a clock trunk's horizontal run there went to M4: at R7's global route 27 trunk
+# nets had 546.6 um of guides below M6; set apart (run T10), 13 had 261.6 um, and the main
+# route's trunk wire off M6-M7 fell from 709.4 to 458.1 um, with the same static drop.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.5
 # M8 at half the M9 pitch, so that no point of an M7 strap lies more than 3.2 um from the mesh.
 # At pitches of 9.6 and 19.2 um the drop at the partitions' pins was 1.52% on VSS (run T5)
 # against the top's share of 1.5%. M8 and M9 carry no signals, so the denser mesh costs no
