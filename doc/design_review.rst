@@ -100,15 +100,15 @@ Findings
          the edge after the top's grant register
        * sign-off's setup check of both levels, which times this path with all others (open
          at the top in run T6F, by 12.0 ps on the crossbar's bank registers; passed at the top
-         in run R10, +6.1 ps)
+         in runs R10 and R11, +6.1 ps)
    * - R8
      - The G8 retire strobe is a sixth spine crossing that the pipeline table left out.
      - minor
      - Shown in the pipeline table as a register-to-register crossing.
      - * sign-off's setup check of the top and the flat timing check, which time the retire
          strobe with all other paths (both open in run T6F, whose worst endpoints are the
-         crossbar's bank registers; in run R10 sign-off's setup check passes, and flat timing
-         misses only on one scan input path)
+         crossbar's bank registers; in run R11 both pass, sign-off at +6.1 ps and flat timing
+         at +11.5 ps)
    * - R9
      - A lane that wins both requests in one cycle has one return port.
      - minor
@@ -238,5 +238,5 @@ Every test named above was read for the case it covers. The testbench runs are t
 ``tb/runs.txt``, and CI runs them through sign-off's bench check together with the model
 tests and the unit testbenches under ``tests/unit``. The scan shift simulation and the layout figures run on the final layouts under
 ``make signoff``, which also repeats the round-trip testbench. Rows R7, R8, R13, R14 and R17
-rest on layout runs; the top's sign-off passes in run R10, whose flat timing and trunk
-compliance are still open. Row R16 has no test.
+rest on layout runs; the top's sign-off and flat timing pass in run R11, whose trunk
+compliance is still open. Row R16 has no test.

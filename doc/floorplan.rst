@@ -197,11 +197,17 @@ Top grid
 layer       straps
 =========== ===================================================================
 M1, M2      rails in the spine and channels
-M5, M6      as in a partition, but 0.288 um on M6, in the spine and channels
+M5          as in a partition, in the spine and channels
+M6          VDD and VSS, 0.288 um, every 5.4 um, 2.7 um apart, in the spine
 M7          VDD and VSS, 0.032 um, every 1.024 um over the whole die
 M8          VDD and VSS, 1.6 um, every 6.4 um
 M9          VDD and VSS, 1.6 um, every 12.8 um; M9 carries the supply pins
 =========== ===================================================================
+
+The two M6 straps of a period lie half a period apart, so that each covers at most about
+half a 0.57 um gcell row: drawn 0.096 um apart, a pair covered 0.672 um and left about one
+gcell row in ten without a free M6 track, and clock trunk runs there went to M4 (run T10 in
+the run records).
 
 The M7 straps are single-track wires for the same reason as a partition's M6 straps. They
 are joined by VIA78 to the M8 mesh above, and by VIA67 to the spine's M6 straps and to

@@ -243,7 +243,12 @@ in     ``lane_id``                                      none       2,222 ps maxi
 The budgets are carried by the SDC of each level and mode in the constraints folder. The
 partition's Liberty views (SS, TT and FF) are written from its final layout and extracted
 parasitics with the functional constraints less their driving cells, one corner a session, so
-they carry the partition's side of its budgets as timing arcs. The cluster's Liberty views
+they carry the partition's side of its budgets as timing arcs. Each input's setup arc is
+taken at the transition that the input sees in its place at the top (the worst over the eight
+copies on run R10's layout at SS, ``constraints/spmv_lane.context.sdc``) with the clocks at
+no transition; hold, clock-to-output and clock tree arcs are taken with no input transition.
+A top layout that drives a partition input more slowly than that file says is timed
+optimistically at that pin by these views. The cluster's Liberty views
 are written the same way, one corner a session, on the partition's views of that corner.
 These reference the mean register arrival through the sign-off tool's ``at_mean_arrival``
 procedure (``/opt/signoff/sdc.tcl``), so a timing run that reads them needs that procedure, or
@@ -366,13 +371,15 @@ results are not taken the cluster soon stops taking input.
 Open items
 ==========
 
-- Run R10 (commit fcfb42e, not a release) has SIGNOFF PASS at both levels: the partition with
-  29 checks passed, the top with 30 (setup +6.1 ps at SS, hold +8.8 ps at FF, no pin over a
-  limit). It was made by hand from saved results: a closing ECO round on the routed top of
-  run R8, which had resumed run R7's ECO (``runs/r24_closing_round.rst``). Its flat timing
-  misses setup by 10.1 ps at SS on ``scan_in[13]`` into ``u_lane6``, and its compliance
-  report finds clock trunk wire off its layers at both levels (top 759.7 um on 177 of 359
-  trunk nets, partition 44.2 um). The items below describe release 1.0.
+- Run R11 (the views and flow of commit d92eaff, not a release) has SIGNOFF PASS at both
+  levels: the partition with 29 checks passed, the top with 30 (setup +6.1 ps at SS, hold
+  +8.8 ps at FF, no pin over a limit), and its flat timing passes (setup +11.5 ps at SS, hold
+  +5.1 ps at FF). It was made by hand from saved results: the closing ECO round run again on
+  run R10's routed top with the partition's views whose setup arcs are taken in context
+  (``runs/r25_context_views.rst``); R10 was a closing round on run R8's, which had resumed
+  run R7's ECO (``runs/r24_closing_round.rst``). Its compliance report finds clock trunk
+  wire off its layers at both levels (top 759.7 um on 177 of 359 trunk nets, partition
+  44.2 um). The items below describe release 1.0.
 - In release 1.0 the cluster is not signed off, because its top is not. The partition is
   signed off in run L3 (SIGNOFF PASS, 28 checks passed) and again in release 1.0 (29 passed).
 - On the top's final layout of release 1.0 (run R2), sign-off's routing, LVS as the kit allows

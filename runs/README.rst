@@ -47,6 +47,10 @@ R8  top     eco       3da5fd4  -20.8     -24      -0.7  0    0            85,996
 R8  top     sign-off  3da5fd4  -20.8     -24      -1.4  0    0            85,996     163,605
 R10 top     eco       fcfb42e  +6.1      0.0      +8.9  0    0            85,996     n/a
 R10 top     sign-off  fcfb42e  +6.1      0.0      +8.8  0    0            85,996     163,607
+T10 top     grt       d92eaff+ +5.1      0.0      +10.0 0    n/a          85,996     n/a
+T10 top     route     d92eaff+ n/a       n/a      n/a   0    0            85,996     n/a
+R11 top     eco       d92eaff  +6.1      0.0      +8.9  0    0            85,996     n/a
+R11 top     sign-off  d92eaff  +6.1      0.0      +8.8  0    0            85,996     163,607
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -118,6 +122,14 @@ result; its first row is the round's extraction after its routing, its second si
 figures (r24), from ``make signoff`` in a clean clone of fcfb42e whose build folder held R7's
 partition and R10's ECO result, and from a second ``signoff run`` of the top in that clone
 once the pending rows that no longer failed were taken out and the slack figures recorded.
+R11 is the closing round run again on R10's routed result with the partition's views whose
+setup arcs are taken at the top's input transitions (r25), in a clone of 5870061 with the
+views, Makefile and context file of d92eaff; its first row is the round's extraction (it
+routed nothing), its second sign-off's figures from ``flow/signoff.sh`` in that clone.
+T10 is the top rebuilt from scan insertion through global routing on the same views with the
+two M6 straps of each pair set half a period apart (a change to ``flow/pdn_cluster.tcl`` in
+the trial build only, hence the ``+``); its first row is the global-routing stage's estimates,
+its second the detailed router's final count (the stage times nothing).
 The top's slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -160,6 +172,9 @@ something:
   layers
 - ``r24_closing_round.rst``: the ECO's closing round (threshold-voltage swaps, routing of
   only what changed) on R8's result, and the top's first SIGNOFF PASS (R10)
+- ``r25_context_views.rst``: the partition views' setup arcs at the top's input transitions,
+  the closing round on R10's result with them and its sign-off with flat timing passed (R11),
+  and the top's M6 straps set apart (T10)
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The
