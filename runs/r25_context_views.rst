@@ -177,7 +177,22 @@ Off-layer wire on M4 fell from 386.4 to 151.2 um and on M5 from 242.8 to 217.3 u
 tracks and padding stay clean. The nets whose guides still lay below M6 keep most of theirs
 (the ring clock's centre net 35.8 um, ``clknet_0_clktrunk_core_tap_3_clk`` 30.4 um, four FIFO
 entry clocks 15 to 26 um each), and the other nets, about 110, carry short jogs beyond pin
-access, as before.
+access, as before. Read from T10's guides, of the 258 um below M6 on the nets with more than
+10 um each, 165.8 um are vertical runs on M5 where the trunk's vertical layer is M7, and
+92.2 um horizontal runs on M4, such as the ring clock's centre net along y = 100.3 um beside
+the core trunk's own M6 run. With M6 no longer cut off, the vertical layer is what limits:
+M7 keeps one track in four reserved and carries a supply strap every 1.024 um. A probe
+tested it on T10's tree database: the global route alone, without the stage's repair, with
+M7 given its whole capacity (no layer adjustment there) and, for comparison, with the stage's
+0.15 on every layer (``flow/trunk_guides.py`` on each)::
+
+    M7 at 0.15   trunk_guides: 259 trunk nets, 14 with guides below the trunk layers, 241.1 um below and 7349.0 um on them
+    M7 at 0      trunk_guides: 259 trunk nets, 12 with guides below the trunk layers, 175.0 um below and 7411.7 um on them
+
+So M7's capacity accounts for about a quarter of what is left. Two FIFO entry clocks
+(``u_compaction.u_row_fifo.g_entry[43]`` and ``[30]``, 26.2 and 23.9 um) get no guide on
+M6 or M7 at all in either run, as if the stage's layer range for clock nets were not applied
+to them; that was not read further.
 
 Sign-off's static drop check, run alone on each main route (``--only ir -D
 final_odb=...5_2_route.odb``), reads the same drop with the straps apart::
