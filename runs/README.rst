@@ -51,6 +51,7 @@ T10 top     grt       d92eaff+ +5.1      0.0      +10.0 0    n/a          85,996
 T10 top     route     d92eaff+ n/a       n/a      n/a   0    0            85,996     n/a
 R11 top     eco       d92eaff  +6.1      0.0      +8.9  0    0            85,996     n/a
 R11 top     sign-off  d92eaff  +6.1      0.0      +8.8  0    0            85,996     163,607
+R12 top     route     5adbcc4  -101.6    -6,851   -5.6  0    0            85,996     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -130,6 +131,9 @@ T10 is the top rebuilt from scan insertion through global routing on the same vi
 two M6 straps of each pair set half a period apart (a change to ``flow/pdn_cluster.tcl`` in
 the trial build only, hence the ``+``); its first row is the global-routing stage's estimates,
 its second the detailed router's final count (the stage times nothing).
+R12 is ``make signoff THREADS=8`` in a clean clone of 5adbcc4 with an empty build folder; its
+row is its ECO session's extraction of the main route before repair, with the detailed
+router's count, as for R7. It was still in its ECO when this session stopped (r25).
 The top's slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -186,3 +190,5 @@ beside it) passed all twelve checks, the mutant proofs among them, in 627 second
 The CI run of commit 818d132 passed all twelve in 680 seconds.
 The CI run of commit 4aef9ea passed all twelve in 673 seconds, and that of d90dab4 (R10's
 record) all twelve in 550 seconds, and that of af785e0 all twelve in 566 seconds.
+The CI run of commit d92eaff (the context views) passed all twelve in 641 seconds, and that
+of 5fa658e all twelve in 622 seconds.

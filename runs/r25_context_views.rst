@@ -205,6 +205,44 @@ They halve the trunk guides below M6 and cut the main route's trunk wire off its
 third, with the same drop, no overflow and no router violation, but they do not remove it:
 the compliance rule stays open at the top.
 
+Run R12: a rebuild from an empty build folder
+=============================================
+
+``make signoff THREADS=8`` in a clean clone of 5adbcc4, with an empty build folder, started
+at 18:26 UTC (a first start at d92eaff was stopped in the top's global placement when the
+straps were taken into the flow). The partition came out as R7's: its ECO read setup
++12.5 ps at SS and hold +5.1 ps at FF and changed nothing, and its three Liberty views are
+byte for byte those that R11 was signed off on. The top's synthesis netlist is R7's, and its
+global route repeats T10's (the same guide counts, setup +5.1 ps and hold +10.0 ps in the
+stage's estimate, no overflow). Its detailed route ran to 0 violations in 69 minutes with the
+same pass counts as T10, and its compliance report reads as T10's::
+
+    FAIL clock_trunks: 126 trunk nets with wire off the trunk layers beyond pin access (458.1 um, 341 vias), 0 not routed, of 259 trunk nets
+
+Its ECO's extraction of the main route reads::
+
+    eco: before SS setup -101.6 ps, tns -6851.0 ps, hold 12.4 ps
+    eco: before FF setup 132.8 ps, tns 0.0 ps, hold -5.6 ps
+    eco: before 57 slew and 0 capacitance violators
+
+against -58.2 ps and -6,624.2 ps for R7's main route, so the global-route estimate (+5.1 ps)
+is 106.7 ps better than extraction here, against 45 ps in R7. 282 endpoints miss at SS, the
+worst 30 all in the crossbar (``bank_half``, ``bank_word``, ``gnt_grant``, ``bank_valid``,
+``after``), on paths from the partitions' request outputs: the worst,
+``u_lane7/req_entry[2]`` to ``u_crossbar/bank_half[0]``, leaves the partition at 170.5 ps of
+slew on a 25.7 fF net (384.7 ps from the partition's clock pin) and ends through a BUFx6f
+whose 27.5 fF net reaches the register at 128.3 ps. These paths start at the partition's
+clock-to-output arcs, which the context does not change. The same path on R7's main route
+(its extraction, read the same way) arrives at 1,496.0 ps against R12's 1,553.5 ps: the
+output net carries 18.8 fF (124.9 ps of slew) there, the crossbar's logic on the path is made
+of other cells after the earlier stages' repairs, and the capture clock arrives 16.5 ps later
+(411.5 against 395.0 ps) with 13.1 ps less setup time at the register (82.2 against 128.3 ps
+of slew). Which of the changes since R7 (the context views in the earlier stages' repairs, the
+straps apart) moved these paths was not read apart. The first round's repair added 982 cells, resized 124 and
+swapped 106, and read -68.4 ps on its estimate before setup repair; its routing of 5,100
+changed nets and the 8,754 far-contact nets was running when the session stopped, and the
+stop ended the run. The build folder is kept, and ``make`` resumes from the ECO stage.
+
 What stays open
 ===============
 
@@ -220,5 +258,5 @@ What stays open
 - Clock trunk wire off its layers, at both levels: the partition's 44.2 um of short jogs on
   M2 to M4 and, at the top, the nets that still get guides below M6 and the detailed router's
   short jogs beyond pin access; no ECO or sign-off has run on T10's main route.
-- A rebuild of the flow from an empty build folder (run R12) was started in a clean clone of
-  commit 5adbcc4, which sets the straps apart; its state is in the README.
+- No make run from an empty build folder has finished on the committed flow: R12 stopped in
+  its ECO, from a main route 101.6 ps short at SS.
