@@ -64,10 +64,19 @@ module ring_master (
   wire [7:0] register_number = ring_req_addr[7:0];
   wire own_node = node == 8'h00;
   wire ring_register = own_node && (register_number == REG_ID || register_number == REG_RING_STATUS);
-  // Accept on the flop alone, never on the port enable, which falls asynchronously and could
-  // leave the packet and start flops disagreeing. A request valid as the ring reset asserts can
-  // therefore still be performed, without a response.
-  wire accept = ready && ring_req_valid;
+  // Port enable as sampled on the last edge
+  // The accept takes the sampled enable, never the port enable itself, which falls
+  // asynchronously and could leave the packet and start flops disagreeing. The ready flop
+  // alone is not enough, since the synchronous reset reaches it four edges after the port
+  // closes. Only a request valid as the ring reset asserts can still be taken, and performed
+  // without a response.
+  logic port_open;
+
+  always_ff @(posedge ring_clk) begin
+    port_open <= ring_port_enable;
+  end
+
+  wire accept = ready && port_open && ring_req_valid;
   wire answer_now = accept && (ring_register || core_in_reset);
   wire to_bridge = accept && own_node && !ring_register && !core_in_reset;
   wire to_ring = accept && !own_node && !core_in_reset;
