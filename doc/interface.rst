@@ -42,8 +42,10 @@ ring_req_addr      in    16      ring_clk    {node, register}
 ring_req_wdata     in    32      ring_clk    write data
 ring_rsp_valid     out   1       ring_clk    response valid, held until taken
 ring_rsp_ready     in    1       ring_clk    response taken
-ring_rsp_rdata     out   32      ring_clk    read data, zero for a write or an error
-ring_rsp_error     out   1       ring_clk    access failed, nothing was done
+ring_rsp_rdata     out   32      ring_clk    read data, zero for a write or an error, valid
+                                             only while ring_rsp_valid is high
+ring_rsp_error     out   1       ring_clk    access failed, nothing was done, valid only
+                                             while ring_rsp_valid is high
 scan_en            in    1                   scan shift enable, also the clock gates' test enable
 scan_mode          in    1                   test mode: bypasses the reset synchronizers
 scan_in            in    17                  [15:0] core chains, [16] ring chain
@@ -58,15 +60,22 @@ Register ring
 =============
 
 ``ring_req_addr[15:8]`` names the node and ``[7:0]`` the register. A request is accepted only
-when the master is idle, and exactly one response follows each accepted request. An address
-that no node owns, and an access to a core register while the core domain is in reset, are
-answered with ``ring_rsp_error`` set, read data zero and no effect.
+when the master is idle (no access in flight and no response waiting), and exactly one
+response follows each accepted request. An address that no node owns is answered with
+``ring_rsp_error`` set, read data zero and no effect.
+
+The ring sees each edge of ``core_rst_n`` up to three ``ring_clk`` cycles late, and
+``RING_STATUS`` bit 0 shows what it sees. While bit 0 reads 1, an access to a core register is
+answered at once with an error. An access that meets a core reset is either answered with an
+error and has no effect, or answered normally and done, before the reset (which then clears
+the register) or, if it reaches its node after the reset has ended, after it.
 
 ====== ====== ============== ========== ====== ==========================================
 node   reg    name           clock      access meaning
 ====== ====== ============== ========== ====== ==========================================
 0x00   0x00   ID             ring_clk   RO     0x53504D56
-0x00   0x01   RING_STATUS    ring_clk   RO     bit 0: core domain in reset
+0x00   0x01   RING_STATUS    ring_clk   RO     bit 0: core domain in reset, bits 31:1
+                                                read 0
 0x00   0x10   BEATS          core_clk   RW     beats retired
 0x00   0x11   ROWS           core_clk   RW     results sent on the result port
 0x00   0x12   STREAM_ERRORS  core_clk   RW     panels whose last value beat lacked nz_tlast
@@ -106,8 +115,10 @@ panel n+2's beats against panel n        held at the compaction until panel n re
 ring write against a counter increment   the write wins; that cycle's increment is lost
 ring access against traffic              counters read at any time; the value is that of
                                          one cycle between request and acknowledge
-ring access against a core reset         answered with an error; a write already
-                                         acknowledged stays done
+ring access against a core reset         answered with an error and no effect, or
+                                         answered normally and done, before the reset or,
+                                         if it reaches its node after the reset has ended,
+                                         after it (section Register ring)
 ring access against a ring reset         dropped without response; a core write in flight,
                                          including one presented in the cycle the reset
                                          asserts, is performed or not, and nothing else

@@ -209,13 +209,14 @@ Gather request queue (lane)
 ---------------------------
 
 The top inserts a whole beat into all eight queues at once and retires a whole beat from all
-eight at once, so entry e of every lane belongs to the same beat, and the top tracks
-occupancy without feedback. An entry holds value, column, nonzero, tail, parity, its state
-(waiting, presented, issued, returned) and the returned element. Every cycle a lane presents
-up to two waiting nonzero entries, oldest first, to two different banks. An entry may be
-presented only when its panel is loaded in the SRAM that its parity names. A presented entry
-learns its grant two cycles later and, if denied, waits again, so it is presented again three
-cycles after it was first presented.
+eight at once, so entry e of every lane belongs to the same beat, and the top tracks occupancy
+without feedback. An entry holds value, column, nonzero, tail, parity, its state (waiting,
+presented, issued, returned) and the returned element. Every cycle a lane presents up to two
+waiting nonzero entries, oldest first, to two different banks. The second is the oldest waiting
+entry whose bank differs from the first's. An entry may be presented only when its panel is
+loaded in the SRAM that its parity names. A presented entry learns its grant two cycles later
+and, if denied, waits again, so it is presented again three cycles after it was first
+presented.
 
 Gather crossbar (top)
 ---------------------
@@ -308,12 +309,15 @@ answered with ``ring_rsp_error``.
 
 The identity and ring status registers live on ``ring_clk``. All other registers (counters)
 live on ``core_clk`` and are reached through a four-phase request and acknowledge handshake
-with two-flop synchronizers, the request side holding address and data stable. The core
-domain's reset state is synchronized into ``ring_clk``. While it is set, the master answers an
-access to a core register at once with an error, and a node that is waiting for a core
-acknowledge drops its request and marks the packet with an error, so a parked core never hangs
-the ring. A ring write in the same cycle as a counter increment wins, and that increment is
-lost.
+with two-flop synchronizers, the request side holding address and data stable. The ring sees
+each edge of ``core_rst_n`` up to three ``ring_clk`` cycles late, and ``RING_STATUS`` bit 0
+shows what it sees. While bit 0 reads 1, an access to a core register is answered at once with
+an error. An access that meets a core reset is either answered with an error and has no effect,
+or answered normally and done, before the reset (which then clears the register) or, if it
+reaches its node after the reset has ended, after it. A node that is waiting for a core
+acknowledge when the reset reaches it drops its request and marks the packet with an error, so
+a parked core never hangs the ring. A ring write in the same cycle as a counter increment wins,
+and that increment is lost.
 
 Clocks, resets and test
 =======================
@@ -352,8 +356,8 @@ What a reset does
 
 A core reset alone empties the queues, the compaction, the carry accumulator and both FIFOs,
 clears the loaded marks and the panel sequence, and clears the core counters. Both stream
-sequences start again at panel 0 after it. Ring accesses to core registers during it are
-answered with an error; the identity register still answers.
+sequences start again at panel 0 after it. Ring accesses to core registers that meet it are
+answered as the section Register ring describes, and the identity register still answers.
 
 A ring reset alone returns the ring master and nodes to idle and drops any access in flight,
 without response. A core register write that was in flight is either performed or not, and no
