@@ -21,10 +21,10 @@ set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Mode
 # Test mode hands the reset ports straight to the logic, past the synchronizers. The scan
-# enable is left free, so shift and capture paths are both timed.
+# enable is left free, so shift and capture paths within each clock are both timed.
 set_case_analysis 1 [get_ports scan_mode]
-# The tester keeps both resets high (inactive) for as long as scan_mode is set, in shift and
-# capture alike, so they are constants here and no path starts at them.
+# core_rst_n and ring_rst_n must stay high (inactive) whenever scan_mode is high, in shift
+# and capture alike, so they are constants here and no path starts at them.
 set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
 # Drivers and loads
@@ -68,7 +68,9 @@ set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
 # master's synchronizers and held fields. Both clocks are the scan clock here, so each
 # crossing is bounded to one shift period: a port of one domain that reaches the other
 # domain's synchronizer already takes 40% of that period outside. Hold is not checked
-# across the clocks.
+# across the clocks, so a capture cycle must pulse only one of core_clk and ring_clk. With
+# both pulsed, the short flop-to-flop paths of the crossings race against the clocks'
+# difference in insertion delay.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -24,8 +24,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Ports
-# scan_en is left free, so the shift and capture paths are both timed. It reaches flops
-# of both domains, so it has a delay on each clock.
+# scan_en is left free, so the shift and capture paths within each clock are both timed.
+# It reaches flops of both domains, so it has a delay on each clock.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
@@ -54,7 +54,9 @@ set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
 # node's synchronizers and held fields. Both clocks are the scan clock here, so each
 # crossing is bounded to one shift period: a port of one domain that reaches the other
 # domain's synchronizer already takes 40% of that period outside. Hold is not checked
-# across the clocks.
+# across the clocks, so a capture cycle must pulse only one of core_clk and ring_clk. With
+# both pulsed, the short flop-to-flop paths of the crossings race against the clocks'
+# difference in insertion delay.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

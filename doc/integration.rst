@@ -318,8 +318,13 @@ Scan
 Besides the chains, test uses ``scan_mode``, ``scan_en`` and both clock ports. ``scan_mode`` is
 held high for the whole test and bypasses the reset synchronizers, so the reset ports reach the
 logic directly. ``scan_en`` shifts the chains and also opens every clock gate. Both clock ports
-take the 10 ns scan clock. Shift and capture are both timed at that clock in the shift
-constraints.
+take the 10 ns scan clock. The shift constraints time shift and capture within each clock at
+that clock, but do not check hold between ``core_clk`` and ``ring_clk``, so a capture cycle
+must pulse only one of the two clocks. With both pulsed, the crossings' short flop-to-flop
+paths (each ring bridge's request flop into its synchronizer, and the held address and data
+into the counters' write multiplexers) race, and those flops capture other values than the
+patterns expect. The shift constraints also hold ``core_rst_n`` and ``ring_rst_n`` at 1, so
+both must stay high whenever ``scan_mode`` is high.
 
 ========= ============================== ========== ====================================================== ===========
 chain     ports                          clock      passes through (from ``scan_in``)                      flops (T6)
