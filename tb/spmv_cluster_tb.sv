@@ -1671,6 +1671,65 @@ module spmv_cluster_tb;
     check_counters();
   endtask
 
+  // Offers a write to a counter during a minimum-length ring reset and withdraws it one or two
+  // ring edges later. Edge 1 is the first after the assertion, and the write is raised just
+  // after edge offset, so it is never valid in the assertion cycle, where the port may still
+  // take it. The port must refuse it, no response may come, and the counter must keep its value.
+  task automatic offer_in_ring_reset(input int index, input int offset);
+    logic [15:0] address = counter_address(index);
+    string target = $sformatf("%s (%04h)", register_name(address), address);
+    logic [31:0] offered = ~counter_value[index];
+    int hold = 1 + draw(TEST_STREAM, 2);
+    int edges = 0;
+    ring_answer_t check;
+
+    @(posedge ring_clk);
+    #(real'(draw(TEST_STREAM, 1000)) * RING_PERIOD / 1000.0);
+    assert_ring_reset();
+    fork
+      begin
+        #(RING_RESET_TIME);
+        release_ring_reset();
+      end
+      begin
+        wait_ring(offset);
+        ring_write_drive = 1'b1;
+        ring_address_drive = address;
+        ring_wdata_drive = offered;
+        ring_valid_drive = 1'b1;
+
+        // Refused until the port reopens
+        do begin
+          @(posedge ring_clk);
+          edges++;
+          if (ring_req_valid && ring_req_ready) begin
+            fail($sformatf("ring_req_ready is high at ring edge %0d of a ring reset with a write of %08h to %s valid",
+                           offset + edges, offered, target));
+          end
+          if (ring_rsp_valid) begin
+            fail($sformatf("ring_rsp_valid at ring edge %0d of a ring reset with no request accepted", offset + edges));
+          end
+          if (edges == hold) begin
+            ring_valid_drive = 1'b0;
+          end
+          if (edges > RING_LIMIT) begin
+            fail($sformatf("ring_req_ready still low %0d ring cycles after a ring reset", RING_LIMIT));
+          end
+        end while (edges <= hold || !ring_req_ready);
+      end
+    join
+
+    // Read back at once
+    ring_access(1'b0, address, '0, 1'b1, check);
+    if (check.dropped || check.error) begin
+      fail($sformatf("read of %s after a ring reset answered with an error", target));
+    end
+    if (check.data != counter_value[index]) begin
+      fail($sformatf("%s reads %08h, expected %08h, after a write of %08h offered at ring edge %0d of a ring reset",
+                     target, check.data, counter_value[index], offered, offset + 1));
+    end
+  endtask
+
   task automatic test_ring_reset();
     traffic_t traffic = gapped_traffic(10, 80);
     bit traffic_done = 1'b0;
@@ -1680,6 +1739,7 @@ module spmv_cluster_tb;
     int cycles;
     int own;
     int index;
+    int resets;
     logic [15:0] waiting_targets [3];
 
     wait_ring_status(1'b0);
@@ -1756,6 +1816,25 @@ module spmv_cluster_tb;
         counter_value[index] = check.data;
       end
     end
+
+    // Writes offered during ring resets
+    // Node 0 and lane 0 take all three counters at every offset, the other lanes one counter
+    // at each offset in turn.
+    for (index = 0; index < COUNTERS; index++) begin
+      counter_value[index] = {16'hBB67, 8'(index), 8'(draw(TEST_STREAM, 256))};
+      ring_write(counter_address(index), counter_value[index]);
+    end
+    resets = ring_resets;
+    for (int node = 0; node <= LANES; node++) begin
+      for (int offset = 1; offset <= int'(RING_RESET_TIME / RING_PERIOD); offset++) begin
+        for (int counter = 0; counter < 3; counter++) begin
+          if (node < 2 || counter == (node + offset) % 3) begin
+            offer_in_ring_reset(3 * node + counter, offset);
+          end
+        end
+      end
+    end
+    $display("ring_reset: %0d ring resets with a write offered after the assertion cycle", ring_resets - resets);
 
     // Ring reset on a waiting response, whether data or an error
     waiting_targets[0] = ID_ADDRESS;
