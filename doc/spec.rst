@@ -425,3 +425,10 @@ Changes after the freeze:
   mapping by three AND gates, and the mapper's result by 55 cells. Neither ``reset_cycles``
   nor ``checks_armed`` is in either level's netlist, and the netlists with and without
   ``SYNTHESIS`` defined are identical.
+- The ring master takes a request only on an edge where the ring port enable, sampled on the
+  edge before, was high. Without it the testbench's ``ring_reset`` run finds a core register
+  written by a request that was offered after the cycle in which the ring reset asserted,
+  while ``ring_req_ready`` was low, and then withdrawn: the master took it on its ready flop,
+  which the pipelined reset reaches only four ``ring_clk`` edges after the port closes. The
+  partition is unchanged, and the top's synthesis gains the one flop (52,449 cells against
+  52,440).
