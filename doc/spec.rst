@@ -328,12 +328,16 @@ Each reset asserts asynchronously at its port through a two-flop synchronizer bu
 kit's asynchronous-reset flops, which stay off the scan chains and are bypassed by
 ``scan_mode``. That asynchronously asserted signal only gates the readys and valids at the
 ports, together with the pipelined reset below, so no port accepts or offers a transfer from
-the moment its domain's reset asserts until the logic behind it has left reset. All other
-logic has synchronous resets, because the kit's scan flops have no reset pin. These are driven
-from a second two-flop synchronizer without asynchronous clear behind the first, so that every
-synchronous-reset flop sees reset assert on the same edge and a half-applied reset can never
-launch a transfer. The top sends each lane a pipelined reset of the same depth, and uses that
-same depth itself, so all logic of a domain leaves reset in the same cycle.
+the moment its domain's reset asserts until the logic behind it has left reset. The ring master
+is the one exception, in the cycle in which ``ring_rst_n`` asserts. It decides on the port
+enable as sampled on the edge before, so a request that is valid on the first edge after the
+assertion can still be taken, and is then performed or not (interface specification, section
+Where requests meet). All other logic has synchronous resets, because the kit's scan flops have
+no reset pin. These are driven from a second two-flop synchronizer without asynchronous clear
+behind the first, so that every synchronous-reset flop sees reset assert on the same edge and a
+half-applied reset can never launch a transfer. The top sends each lane a pipelined reset of
+the same depth, and uses that same depth itself, so all logic of a domain leaves reset in the
+same cycle.
 
 Minimum reset lengths
 ---------------------
