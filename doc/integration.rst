@@ -304,13 +304,13 @@ At power-up we expect this sequence:
 5. Offer traffic and ring requests, and let them wait for their readys.
 
 Either reset may be asserted at any time later, alone or with the other. A core reset alone
-empties the cluster and clears its counters, so the vector memory unit must restart both
-matrix streams and the panel load at panel 0 afterwards. During it, ring accesses to core
-registers are answered with ``ring_rsp_error``, except that one meeting an edge of the reset
-may be done (cluster specification, section Register ring), and the ID register still answers. A ring
-reset alone leaves matrix traffic running and drops the ring access in flight without a
-response, so the requester must never wait for the response to an access accepted before a
-ring reset. The cluster specification, section What a reset does, has the details.
+empties the cluster and clears its counters, so the vector memory unit must restart both matrix
+streams and the panel load at panel 0 afterwards. During it, ring accesses to core registers
+are answered with ``ring_rsp_error``, except that one meeting an edge of the reset may be done
+(cluster specification, section Register ring), and the ID register still answers. A ring reset
+alone leaves matrix traffic running and drops the ring access in flight without a response, so
+the requester must never wait for the response to an access accepted before a ring reset. The
+cluster specification, section What a reset does, has the details.
 
 Scan
 ====

@@ -52,6 +52,8 @@ T10 top     route     d92eaff+ n/a       n/a      n/a   0    0            85,996
 R11 top     eco       d92eaff  +6.1      0.0      +8.9  0    0            85,996     n/a
 R11 top     sign-off  d92eaff  +6.1      0.0      +8.8  0    0            85,996     163,607
 R12 top     route     5adbcc4  -101.6    -6,851   -5.6  0    0            85,996     n/a
+R13 lane    sign-off  eb6433b  +10.5     0.0      +5.1  0    0            7,381      21,249
+R13 top     grt       eb6433b  +5.6      0.0      +6.7  0    n/a          85,996     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -134,6 +136,10 @@ its second the detailed router's final count (the stage times nothing).
 R12 is ``make signoff THREADS=8`` in a clean clone of 5adbcc4 with an empty build folder; its
 row is its ECO session's extraction of the main route before repair, with the detailed
 router's count, as for R7. It was still in its ECO when this session stopped (r25).
+R13 is ``make signoff THREADS=8`` in a clean clone of eb6433b, the ring master's change, with
+an empty build folder. Its partition row is sign-off's figures from a ``signoff run`` of the
+partition alone in a clone of fd26a03 on R13's partition layout, and its top row the
+global-routing stage's estimates (r26).
 The top's slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -179,6 +185,8 @@ something:
 - ``r25_context_views.rst``: the partition views' setup arcs at the top's input transitions,
   the closing round on R10's result with them and its sign-off with flat timing passed (R11),
   and the top's M6 straps set apart (T10)
+- ``r26_ring_accept_and_shift_capture.rst``: the ring master's accept during a ring reset, the
+  shift mode's capture across the two clocks, and the rebuild on the changed RTL (R13)
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The
@@ -192,3 +200,5 @@ The CI run of commit 4aef9ea passed all twelve in 673 seconds, and that of d90da
 record) all twelve in 550 seconds, and that of af785e0 all twelve in 566 seconds.
 The CI run of commit d92eaff (the context views) passed all twelve in 641 seconds, and that
 of 5fa658e all twelve in 622 seconds.
+The CI run of commit fd26a03 (the ring master's change and its testbench case) passed all
+twelve in 666 seconds, beside R13.
