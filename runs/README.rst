@@ -54,6 +54,7 @@ R11 top     sign-off  d92eaff  +6.1      0.0      +8.8  0    0            85,996
 R12 top     route     5adbcc4  -101.6    -6,851   -5.6  0    0            85,996     n/a
 R13 lane    sign-off  eb6433b  +10.5     0.0      +5.1  0    0            7,381      21,249
 R13 top     grt       eb6433b  +5.6      0.0      +6.7  0    n/a          85,996     n/a
+R13 top     route     eb6433b  -76.0     -2,942   -1.4  0    0            85,996     n/a
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -138,8 +139,9 @@ row is its ECO session's extraction of the main route before repair, with the de
 router's count, as for R7. It was still in its ECO when this session stopped (r25).
 R13 is ``make signoff THREADS=8`` in a clean clone of eb6433b, the ring master's change, with
 an empty build folder. Its partition row is sign-off's figures from a ``signoff run`` of the
-partition alone in a clone of fd26a03 on R13's partition layout, and its top row the
-global-routing stage's estimates (r26).
+partition alone in a clone of fd26a03 on R13's partition layout, its first top row the
+global-routing stage's estimates and its second the ECO session's extraction of the main
+route before repair, with the detailed router's count, as for R7 and R12 (r26).
 The top's slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 

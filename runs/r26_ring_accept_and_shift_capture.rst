@@ -120,4 +120,39 @@ global route ended without overflow (792,844 um) and read setup +5.6 ps at SS an
 ps at FF on the stage's estimates, after 393 and 62 hold buffers, close to T10's +5.1 and
 +10.0 ps.
 
-The top's detailed route started at 04:03 UTC and was still running when this was written.
+The top's detailed route ran from 04:03 to 05:51 UTC, 17 passes to 0 violations (31,526 after
+the first, 7,289 after the second, and 1 after each of the 14th to 16th), with 696,360 um of
+wire; T10's took ten passes and 72 minutes.
+
+.. image:: pictures/cluster_route_r13.png
+   :width: 640
+
+The picture (``flow/picture.py`` on R13's main route) shows the spine with its cells coloured
+by unit, as in R10's. The compliance report on this main route::
+
+    PASS reserved_tracks: 0 of 328787 M7 shapes on a reserved track
+    PASS padding: 0 sides short of padding over 19052 padded instances
+    FAIL clock_trunks: 133 trunk nets with wire off the trunk layers beyond pin access (542.4 um, 325 vias), 0 not routed, of 260 trunk nets
+
+against 458.1 um on 126 of 259 in T10's main route. The ECO's extraction of it reads::
+
+    eco: before SS setup -76.0 ps, tns -2942.0 ps, hold 18.5 ps
+    eco: before FF setup 132.4 ps, tns 0.0 ps, hold -1.4 ps
+    eco: before 74 slew and 0 capacitance violators
+
+between R7's main route (-58.2 ps) and R12's (-101.6 ps). The first round's repair then
+gave 197 registers a later clock (271 skew buffers), repaired 203 nets for extracted slew,
+and left its setup repair at -22.9 ps on two endpoints at ``u_lane7/scan_in[0]`` on its
+estimate, with 327 hold buffers::
+
+    eco: 809 cells added, 0 removed, 98 resized, 66 swapped in place, 0 moved
+    eco: wires put back on 58587 nets, 4199 nets to route
+    eco: 8913 of 8913 nets with far pin contacts lose their wires
+
+The round's routing of these nets began at about 06:12 UTC and had 45,537 violations after
+its first pass and 5,151 after its second, at 07:10; its third pass was still running at
+07:45, when this record was closed. This session's stop ends the run. The ECO stage is one
+of ``make``'s stages, so a later ``make`` in the same build folder starts it again from R13's
+main route (``5_2_route.odb``), whose stamps stay valid for any commit that leaves the flow's
+inputs as they are. No ECO result, final layout, sign-off of the top or flat timing exists
+for the changed RTL.
