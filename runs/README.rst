@@ -204,3 +204,4 @@ The CI run of commit d92eaff (the context views) passed all twelve in 641 second
 of 5fa658e all twelve in 622 seconds.
 The CI run of commit fd26a03 (the ring master's change and its testbench case) passed all
 twelve in 666 seconds, beside R13.
+The CI run of commit 155082a passed all twelve in 878 seconds, beside R13's ECO.
