@@ -327,19 +327,19 @@ patterns expect. The shift constraints also hold ``core_rst_n`` and ``ring_rst_n
 both must stay high whenever ``scan_mode`` is high.
 
 ========= ============================== ========== ====================================================== ===========
-chain     ports                          clock      passes through (from ``scan_in``)                      flops (T6)
+chain     ports                          clock      passes through (from ``scan_in``)                      flops (R13)
 ========= ============================== ========== ====================================================== ===========
 0 to 15   ``scan_in[k]``,                core_clk   core chain k mod 2 of lane k/2 (1,597 flops in L3),    2,084
           ``scan_out[k]``                           then a band of 487 top flops
-16        ``scan_in[16]``,               ring_clk   the top's 115 ring flops, then the ring chains of      595
+16        ``scan_in[16]``,               ring_clk   the top's 116 ring flops, then the ring chains of      596
           ``scan_out[16]``                          lanes 0 to 7 (60 flops each)
 ========= ============================== ========== ====================================================== ===========
 
 The longest chain takes 2,084 shift cycles, 20.8 us at 100 MHz. The reset synchronizers use
 the kit's asynchronous-clear flops and stay off the chains, and the SRAMs are not scanned.
-Chains never mix clocks. In run T6 the top's band holds 487 flops on every core chain and
-the top's part of the ring chain 115, the same as in T4, and the partition's chains of L3 hold
-1,597, 1,597 and 60 flops. The scan shift simulation shifted every chain correctly on run L3
+Chains never mix clocks. In run R13 the top's band holds 487 flops on every core chain and
+the top's part of the ring chain 116 (115 in T4 and T6, before the ring master's sampled
+port enable), and the partition's chains of L3 hold 1,597, 1,597 and 60 flops. The scan shift simulation shifted every chain correctly on run L3
 and on T6E's final netlist (17 chains, 2,148 cycles).
 
 Registers
