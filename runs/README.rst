@@ -55,6 +55,8 @@ R12 top     route     5adbcc4  -101.6    -6,851   -5.6  0    0            85,996
 R13 lane    sign-off  eb6433b  +10.5     0.0      +5.1  0    0            7,381      21,249
 R13 top     grt       eb6433b  +5.6      0.0      +6.7  0    n/a          85,996     n/a
 R13 top     route     eb6433b  -76.0     -2,942   -1.4  0    0            85,996     n/a
+R13 top     eco       eb6433b  +8.2      0.0      +5.8  0    0            85,996     n/a
+R13 top     sign-off  eb6433b  +8.3      0.0      +7.2  0    0            85,996     163,436
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -141,7 +143,11 @@ R13 is ``make signoff THREADS=8`` in a clean clone of eb6433b, the ring master's
 an empty build folder. Its partition row is sign-off's figures from a ``signoff run`` of the
 partition alone in a clone of fd26a03 on R13's partition layout, its first top row the
 global-routing stage's estimates and its second the ECO session's extraction of the main
-route before repair, with the detailed router's count, as for R7 and R12 (r26).
+route before repair, with the detailed router's count, as for R7 and R12 (r26). Its third
+top row is the ECO's closing round on its own extraction, its fourth sign-off's figures from
+``flow/signoff.sh``'s checks in a clone of 251b482 on R13's layouts, where the top's
+sign-off fails on one slew pin and the record (r27). Its ECO stage was resumed by hand at
+the first round's second routing attempt after a session stop.
 The top's slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -189,6 +195,8 @@ something:
   and the top's M6 straps set apart (T10)
 - ``r26_ring_accept_and_shift_capture.rst``: the ring master's accept during a ring reset, the
   shift mode's capture across the two clocks, and the rebuild on the changed RTL (R13)
+- ``r27_r13_eco_and_final.rst``: R13's ECO, resumed after a stop, its final top and sign-off
+  of both levels on it, and the slew pin on ``nz_tdata[21]``'s port buffer
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The
