@@ -125,7 +125,8 @@ $(LANE)/3_3_place.odb: $(LANE)/stamps/place.sha
 # Back end of either level: clock tree, global and detailed routing, the timing ECO, fill,
 # parasitics and GDS.
 # Arguments: level folder, stage environment, constraints, GDS files to merge, LEFs for the
-# GDS writer, detailed-routing script and its own settings, and the ECO's own settings.
+# GDS writer, detailed-routing script and its own settings, the ECO's own settings, and the
+# routed stage that the finish reads (5_3_eco, or a later ECO stage of the level's own).
 define back_end
 $(1)/stamps/cts.sha: $(1)/3_3_place.odb flow/cts.tcl $(3) $(OPENROAD_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(2)
@@ -154,11 +155,11 @@ $(1)/stamps/eco.sha: $(1)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_steps.
 $(1)/5_3_eco.odb: $(1)/stamps/eco.sha
 	env $(2) $(8) INPUT=$(1)/5_2_route.odb bash flow/eco.sh $(1)
 
-$(1)/stamps/finish.sha: $(1)/5_3_eco.odb flow/finish.tcl $(OPENROAD_COMMON) FORCE
+$(1)/stamps/finish.sha: $(1)/$(9).odb flow/finish.tcl $(OPENROAD_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v &: $(1)/stamps/finish.sha
-	$$(call openroad,flow/finish.tcl,$(1)/logs/6_final.log,$(2) INPUT=$(1)/5_3_eco.odb)
+	$$(call openroad,flow/finish.tcl,$(1)/logs/6_final.log,$(2) INPUT=$(1)/$(9).odb)
 
 $(1)/6_final.spef: $(1)/6_final.odb flow/extract.tcl
 	$$(call openroad,flow/extract.tcl,$(1)/logs/6_extract.log,$(2) INPUT=$(1)/6_final.odb)
@@ -209,7 +210,7 @@ TOP_ECO_ENV := ECO_ROUNDS=2 ECO_CLOSE=1 RC_R_SCALE=1.33 RC_C_SCALE=1.05 ECO_SETU
   GRT_ITERATIONS=30 ECO_PORT_REFERENCES=1 ECO_SLEW_WIRE_UM=100 ECO_SKEW_MAX_PS=50 ECO_HOLD_MARGIN=10 ECO_ROUTE_ATTEMPTS=3 \
   ECO_FREE_FAR_UM=0.3 ECO_FREE_BAR_UM=0.05 ECO_KEEP_PORT_WIRES=1 ECO_ROUTE_SLEW=1
 
-$(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,))
+$(eval $(call back_end,$(LANE),$(LANE_BACK_ENV),constraints/spmv_lane.func.sdc,$(CELL_GDS),$(KIT_LEFS),flow/detail_route.tcl,,,5_3_eco))
 
 lane-final: $(LANE)/6_final.gds $(LANE)/views/spmv_lane.lef
 
@@ -318,7 +319,23 @@ $(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
 	$(call openroad,flow/place.tcl,$(TOP)/logs/3_3_place.log,$(TOP_ENV) INPUT=$(TOP)/3_2_spine.odb)
 	head -n 2 $(TOP)/reports/place_timing.txt
 
-$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl flow/cts_trunk.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,,$(TOP_ECO_ENV)))
+$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl flow/cts_trunk.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,,$(TOP_ECO_ENV),5_4_ports))
+
+# Port buffers at their pins' edge of the spine, on the timing ECO's routed result
+# The placement stages move a north or south port buffer only by its distance from the pin's
+# x, and the timing ECO leaves input port nets to their buffers' placement, so a buffer could
+# stay in the far half of the spine: in run R13, nz_tdata[21]'s port buffer, 144 um of wire
+# from its pin, had 0.338 ns at its input against the 0.32 ns slew limit. This stage moves
+# each north or south port buffer further than PORT_BUFFER_MAX_UM from its pin's spine edge
+# row at the pin's x to that row, and routes only the nets that this changes
+# (flow/port_eco.tcl, flow/port_eco.sh), with the timing ECO's routing session and settings.
+TOP_PORT_ECO_ENV := PORT_BUFFER_MAX_UM=10 ECO_PORT_REFERENCES=1 GRT_ITERATIONS=30
+
+$(TOP)/stamps/ports.sha: $(TOP)/5_3_eco.odb flow/port_eco.sh flow/port_eco.tcl flow/eco_route.tcl flow/eco_steps.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_BACK_ENV) $(TOP_PORT_ECO_ENV)
+
+$(TOP)/5_4_ports.odb: $(TOP)/stamps/ports.sha
+	env $(TOP_BACK_ENV) $(TOP_PORT_ECO_ENV) INPUT=$(TOP)/5_3_eco.odb bash flow/port_eco.sh $(TOP)
 
 cluster-final: $(TOP)/6_final.gds $(TOP)/6_final.spef
 
