@@ -319,7 +319,7 @@ $(TOP)/3_3_place.odb: $(TOP)/stamps/place.sha
 	$(call openroad,flow/place.tcl,$(TOP)/logs/3_3_place.log,$(TOP_ENV) INPUT=$(TOP)/3_2_spine.odb)
 	head -n 2 $(TOP)/reports/place_timing.txt
 
-$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl flow/cts_trunk.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,,$(TOP_ECO_ENV),5_4_ports))
+$(eval $(call back_end,$(TOP),$(TOP_BACK_ENV),constraints/spmv_cluster.func.sdc flow/cts_hang.tcl flow/cts_trunk.tcl,$(CELL_GDS) $(LANE)/6_final.gds,$(KIT_LEFS) $(LANE_FINAL_VIEWS)/spmv_lane.lef,flow/detail_route_top.tcl,,$(TOP_ECO_ENV),5_5_close))
 
 # Port buffers at their pins' edge of the spine, on the timing ECO's routed result
 # The placement stages move a north or south port buffer only by its distance from the pin's
@@ -336,6 +336,26 @@ $(TOP)/stamps/ports.sha: $(TOP)/5_3_eco.odb flow/port_eco.sh flow/port_eco.tcl f
 
 $(TOP)/5_4_ports.odb: $(TOP)/stamps/ports.sha
 	env $(TOP_BACK_ENV) $(TOP_PORT_ECO_ENV) INPUT=$(TOP)/5_3_eco.odb bash flow/port_eco.sh $(TOP)
+
+# Closing round on the port stage's result
+# The moved buffers' nets and the nets that a router stop frees are routed afresh, and the
+# port budgets' reference register can change with them, so the stage's extraction can read
+# setup or hold under its targets (run R14: -4.7 ps setup at SS and -3.9 ps hold at FF, all
+# on nz_tdata and nz_tvalid port paths into compaction). The timing ECO's closing round
+# (flow/eco.sh with the top's settings, rounds skipped by ECO_FIRST_ROUND) then runs once
+# more on it: threshold-voltage swaps for setup, extracted slew and hold repair, and routing
+# of only the nets that these change. It works in its own folder, close/, where flow/eco.sh
+# reads the port stage's violation report as the last router's.
+$(TOP)/stamps/close.sha: $(TOP)/5_4_ports.odb flow/eco.sh flow/eco.tcl flow/eco_steps.tcl flow/eco_route.tcl flow/edge_pins.tcl flow/port_buffers.tcl $(OPENROAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_BACK_ENV) $(TOP_ECO_ENV)
+
+$(TOP)/5_5_close.odb: $(TOP)/stamps/close.sha
+	rm -rf $(TOP)/close
+	mkdir -p $(TOP)/close/logs $(TOP)/close/reports
+	cp $(TOP)/ports/reports/eco_drc.rpt $(TOP)/close/reports/eco_drc.rpt
+	env $(TOP_BACK_ENV) $(TOP_ECO_ENV) OUT=$(TOP)/close ECO_FIRST_ROUND=3 INPUT=$(TOP)/5_4_ports.odb bash flow/eco.sh $(TOP)/close
+	mv $(TOP)/close/5_3_eco.spef $(TOP)/5_5_close.spef
+	mv $(TOP)/close/5_3_eco.odb $(TOP)/5_5_close.odb
 
 cluster-final: $(TOP)/6_final.gds $(TOP)/6_final.spef
 
