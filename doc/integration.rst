@@ -377,6 +377,12 @@ results are not taken the cluster soon stops taking input.
 Open items
 ==========
 
+- Run R14, the one layout of the current RTL (commit eb6433b; not a release), has SIGNOFF
+  PASS at both levels: the top with setup +6.7 ps at SS, hold +6.5 ps at FF and no pin over
+  a limit, the partition with L3's layout; its flat timing passes (setup +11.9 ps at SS,
+  hold +3.6 ps at FF), and its compliance report finds clock trunk wire off its layers (top
+  445.9 um on 164 of 354 trunk nets, partition 44.2 um) (``runs/r28_port_buffer_eco.rst``).
+  ``make views`` wrote the hand-off views from it.
 - Run R11 (the views and flow of commit d92eaff, not a release) has SIGNOFF PASS at both
   levels: the partition with 29 checks passed, the top with 30 (setup +6.1 ps at SS, hold
   +8.8 ps at FF, no pin over a limit), and its flat timing passes (setup +11.5 ps at SS, hold

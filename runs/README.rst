@@ -57,6 +57,9 @@ R13 top     grt       eb6433b  +5.6      0.0      +6.7  0    n/a          85,996
 R13 top     route     eb6433b  -76.0     -2,942   -1.4  0    0            85,996     n/a
 R13 top     eco       eb6433b  +8.2      0.0      +5.8  0    0            85,996     n/a
 R13 top     sign-off  eb6433b  +8.3      0.0      +7.2  0    0            85,996     163,436
+R14 top     ports     6716635  -4.7      -5.4     -3.9  0    0            85,996     n/a
+R14 top     eco       e362589  +6.8      0.0      +6.2  0    0            85,996     n/a
+R14 top     sign-off  e362589  +6.7      0.0      +6.5  0    0            85,996     163,417
 === ======= ========= ======== ========= ======== ===== ==== ============ ========== =========
 
 P1 and P2 ran on a working tree between commits (depth 16); P3 to P6 on the commits named.
@@ -148,6 +151,10 @@ top row is the ECO's closing round on its own extraction, its fourth sign-off's 
 ``flow/signoff.sh``'s checks in a clone of 251b482 on R13's layouts, where the top's
 sign-off fails on one slew pin and the record (r27). Its ECO stage was resumed by hand at
 the first round's second routing attempt after a session stop.
+R14 is R13's top carried on from its ECO result by ``make cluster-final THREADS=8`` in a
+clone of each commit named, with R13's build folder: its first row is the port buffer
+stage's own extraction after its routing, its second the closing round run again on that
+result, its third sign-off's figures on its final top (r28).
 The top's slack in P2 to P6 rests on the lane's placed views. Records of the runs that decided
 something:
 
@@ -197,6 +204,8 @@ something:
   shift mode's capture across the two clocks, and the rebuild on the changed RTL (R13)
 - ``r27_r13_eco_and_final.rst``: R13's ECO, resumed after a stop, its final top and sign-off
   of both levels on it, and the slew pin on ``nz_tdata[21]``'s port buffer
+- ``r28_port_buffer_eco.rst``: the port buffer stage that mends that slew pin, the closing
+  round after it, and sign-off of both levels on the result (R14)
 
 The CI run of commit 63f5e16 (``bash .ci/run`` in a clean clone with an empty HOME) passed
 all eleven checks in about 11 minutes; sign-off's function checks passed at both levels. The
