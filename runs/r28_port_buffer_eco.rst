@@ -45,6 +45,13 @@ moved buffer lose their wires. The routing session is the timing ECO's own
 (``flow/eco_route.tcl``, unchanged), with the same handling of a DRT-1231 stop as the ECO's
 closing round.
 
+The stage repeats code of the stages before it rather than sharing it: the spine's edges of
+``flow/port_buffers.tcl``, the wire snapshot, M1 and M2 crossing test and put-back of
+``flow/eco.tcl``, and ``flow/eco.sh``'s DRT-1231 retry. Moving them into shared procedures
+changes those files, whose content the placement and ECO stages' stamps hash, so every
+build folder would run the top from its spine stage again; that is left for a change that
+rebuilds the top anyway.
+
 The port stage in R14
 =====================
 
