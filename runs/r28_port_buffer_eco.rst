@@ -144,6 +144,9 @@ static drop pass. With the row removed (commit d3a96c0), the top's sign-off ran 
 with the same figures (setup +6.7 ps, hold +6.5 ps, 146.99 mW, 699,360 um of wire, 16,713
 excepted endpoints), now in ``runs/signoff.csv``; a run with ``--record`` writes the
 figures and does not compare them, so its record check is not applicable.
+A plain run of the top in the same clone then compared them and passed every check::
+
+    SIGNOFF PASS spmv_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 
 Own checks on R14 (the partition's on its unchanged layout):
