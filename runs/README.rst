@@ -224,3 +224,5 @@ twelve in 666 seconds, beside R13.
 The CI run of commit 155082a passed all twelve in 878 seconds, beside R13's ECO.
 The CI run of commit 251b482 passed all twelve beside R13's sign-off, and that of 2fed1d7
 (R13's record and recorded figures) all twelve in about 620 seconds.
+The CI run of commit f529cec (R14's sign-off and record) passed all twelve in about 11
+minutes.
